@@ -14,7 +14,7 @@ The outline was fixed at RTL freeze. The die is 381.834 x 98.55 um, long east to
    * - Ports
      - Edge
      - Layer
-     - Position (r06)
+     - Position (r08)
      - Neighbour
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
      - north
@@ -37,7 +37,7 @@ The outline was fixed at RTL freeze. The die is 381.834 x 98.55 um, long east to
      - straps across the whole core height
      - SoC power grid
 
-Signals use M1 to M7. M8 and M9 carry power only, and the LEF has obstructions on every layer from M1 to M9, so the top routes no signal over the block. The supply pins are the M9 straps, 1.6 um wide, in pairs of VDD and VSS every 12 um, 31 pairs in all, with the last pair at the register file in the south-east corner. The SoC grid must connect to every strap. The views of r06 were built with the earlier grid, which had 16 pairs every 24 um, so the supply pins of the LEF change with the final run.
+Signals use M1 to M7. M8 and M9 carry power only, and the LEF has obstructions on every layer from M1 to M9, so the top routes no signal over the block. The supply pins are the M9 straps, 1.6 um wide, in pairs of VDD and VSS every 12 um, 31 pairs in all, with the last pair at the register file in the south-east corner. The SoC grid must connect to every strap.
 
 Views
 -----
@@ -85,9 +85,9 @@ The views are read as follows.
    * - gate-level simulation and equivalence at the top
      - the netlist
 
-``make views`` builds every view from the routed database into ``build/flow/views`` and then runs ``make check-views``. Each corner is written in its own session with only that corner's libraries loaded. The Liberty model is written from the functional SDC with ``set_driving_cell`` removed, because ``write_timing_model`` would add the clock port's driver to every arc, and with a propagated clock and no source latency, so its arcs count from the ``core_clk`` pin. ASAP7 has one set of extraction rules, so the two SPEF files hold the same parasitics. The SDC of each mode is the block's own constraints written back with the port delays resolved: every port delay refers to the clock pin of one register whose arrival is the mean of the flip-flops (``u_ingress.side_beam[0]`` in r06).
+``make views`` builds every view from the routed database into ``build/flow/views`` and then runs ``make check-views``. Each corner is written in its own session with only that corner's libraries loaded. The Liberty model is written from the functional SDC with ``set_driving_cell`` removed, because ``write_timing_model`` would add the clock port's driver to every arc, and with a propagated clock and no source latency, so its arcs count from the ``core_clk`` pin. ASAP7 has one set of extraction rules, so the two SPEF files hold the same parasitics. The SDC of each mode is the block's own constraints written back with the port delays resolved: every port delay refers to the clock pin of one register whose arrival is the mean of the flip-flops (``u_noise.word[96]`` in r08).
 
-``make check-views`` holds the views to the block. The LEF must be the size of the frozen die, with every signal pin on its edge on M1 to M7, none on the south edge, each where the database places it, the supply pins on M9 only, and obstructions on every layer that the block routes on. The netlist must have the database's ports and directions, and each mode's SDC must read back without a warning. Each corner's Liberty model is timed in a session of its own against the block at that corner, both without port delays or derates, and every arc of the ``s_axis`` and ``m_axis`` ports must agree within 5 ps. On the r06 database the 658 arcs agreed within 3.7 ps at SS and 4.0 ps at FF.
+``make check-views`` holds the views to the block. The LEF must be the size of the frozen die, with every signal pin on its edge on M1 to M7, none on the south edge, each where the database places it, the supply pins on M9 only, and obstructions on every layer that the block routes on. The netlist must have the database's ports and directions, and each mode's SDC must read back without a warning. Each corner's Liberty model is timed in a session of its own against the block at that corner, both without port delays or derates, and every arc of the ``s_axis`` and ``m_axis`` ports must agree within 5 ps. On the r08 database the 658 arcs agreed within 4.2 ps at SS and 4.9 ps at FF.
 
 The Liberty models carry no OCV derate, because ``write_timing_model`` drops ``set_timing_derate``. Timed with the 5% derates of its own constraints, the block's input setup at SS is about 30 ps tighter than the model's arc (r06). The top must therefore apply its own derate to the models, or keep that margin on the block's inputs.
 
@@ -116,7 +116,7 @@ Clock latency and hold
 
 The clock tree starts at the ``core_clk`` pin. The insertion delays below are taken midway between the early and the late arrival.
 
-.. list-table:: Insertion delay from the ``core_clk`` pin (r06)
+.. list-table:: Insertion delay from the ``core_clk`` pin (r08)
    :header-rows: 1
 
    * - Sinks
@@ -126,28 +126,28 @@ The clock tree starts at the ``core_clk`` pin. The insertion delays below are ta
      - Maximum (ps)
    * - 7,644 flip-flops
      - SS
-     - 359.9
-     - 398.5
-     - 427.0
+     - 354.0
+     - 394.3
+     - 420.5
    * - 7,644 flip-flops
      - FF
-     - 233.9
-     - 262.4
-     - 286.0
+     - 228.6
+     - 257.7
+     - 278.9
    * - 10 SRAM and register file clock pins
      - SS
-     - 342.4
-     - 357.8
-     - 381.1
+     - 336.3
+     - 353.6
+     - 375.6
    * - 10 SRAM and register file clock pins
      - FF
-     - 223.4
-     - 231.1
-     - 243.9
+     - 217.3
+     - 226.4
+     - 238.2
 
-The port budgets hold as the block was closed when the top's clock reaches the neighbours' registers at the block's mean flip-flop arrival, so the top must deliver the edge to the block's ``core_clk`` pin earlier than to those registers by 398.5 ps at SS and 262.4 ps at FF (r06). The Liberty arcs count from the pin and include this delay.
+The port budgets hold as the block was closed when the top's clock reaches the neighbours' registers at the block's mean flip-flop arrival, so the top must deliver the edge to the block's ``core_clk`` pin earlier than to those registers by 394.3 ps at SS and 257.7 ps at FF (r08). The Liberty arcs count from the pin and include this delay.
 
-Hold at the top is checked on the block's views, where paths that cross the boundary can come out a few ps worse than in the block alone, so the block aims to keep at least 5 ps of hold slack at FF for the top. The block's worst hold slack at FF was 7.2 ps in r07, on a scan path between root channels 0 and 1 (``u_bank.g_root[0].data_in[112]`` to ``u_bank.g_root[1].data_in[124]``), so the top gets 7.2 ps at FF on the block's internal paths. In r06 it was 4.4 ps.
+Hold at the top is checked on the block's views, where paths that cross the boundary can come out a few ps worse than in the block alone, so the block aims to keep at least 5 ps of hold slack at FF for the top. The block's worst hold slack at FF was 7.2 ps in r08, on a scan path between root channels 0 and 1 (``u_bank.g_root[0].data_in[112]`` to ``u_bank.g_root[1].data_in[124]``), so the top gets 7.2 ps at FF on the block's internal paths. In r06 it was 4.4 ps.
 
 Reset
 ~~~~~
@@ -182,21 +182,33 @@ The block has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]`` at 
 Power
 -----
 
-Power on the sustained workload of the testbench is 65.5 mW per instance at TT (r06), from the final netlist with extracted parasitics at the functional period. The sign-off adds 4 mW for each 256 x 128 SRAM, taken as accessed every cycle, and 1.5 mW for the register file to the macros' own Liberty power. The SRAM and register file views are typical only, so the figure is an estimate.
+Power was measured by the sign-off on the final netlist with extracted parasitics at TT, with the activity of the testbench's sustained workload at the functional period (r08). The SRAM and register file views are typical only, so every figure is an estimate. The first column takes the macros at their own Liberty power under the workload. The second adds what the specification allows for the macros, 4 mW for each 256 x 128 SRAM, taken as accessed every cycle, and 1.5 mW for the register file, and is the figure to budget with.
 
 .. list-table::
    :header-rows: 1
 
    * - Scope
-     - Power (r06)
+     - Workload, macros as modelled (r08)
+     - Macros always accessed (r08)
+   * - standard cells, clock tree included
+     - 22.7 mW
+     - 22.7 mW
+   * - clock tree alone
+     - 8.0 mW
+     - 8.0 mW
+   * - eight SRAMs and the register file
+     - 9.4 mW
+     - 42.9 mW
    * - one instance
+     - 32.0 mW
      - 65.5 mW
    * - four instances
-     - 262.0 mW
+     - 128.2 mW
+     - 262.2 mW
 
 Static IR drop
 --------------
 
 The drops of the levels add: a cell in the block sees the drop of the SoC grid down to the M9 straps plus the drop of the block grid below them. The block's share of the SoC's budget is 3% per rail (21 mV at 0.7 V), measured with the block fed at its M9 straps and the power above. The SoC grid must keep the drop at the M9 straps within the SoC's budget less that share.
 
-The sign-off measured 5.42% on VDD and 5.08% on VSS in r06, both at the register file, on the earlier grid. On the grid that the flow now builds, the sign-off measured 1.78% on VDD and 1.83% on VSS in r07 (12.5 and 12.8 mV, at the register file). Drops add across the levels, so these figures are the block's share, and the SoC's grid and bumps come on top of them.
+The sign-off measured 1.78% on VDD and 1.83% on VSS in r08 (12.5 and 12.8 mV, at the register file), with the macros at the powers above. The grid of r06, with half as many straps on M5, M8 and M9, had measured 5.42% and 5.08%. Drops add across the levels, so these figures are the block's share, and the SoC's grid and bumps come on top of them.

@@ -261,11 +261,11 @@ Before the tree is built, each of the twelve clock gates is moved to the centre 
 
 The builder then makes an H-tree on each clock net. The tree of ``core_clk`` reaches the 3,299 flip-flops on the free-running clock and the twelve gates. Below each gate a tree of its own reaches the gate's flip-flops: 302 in each lane, 280 in each root channel, 1,650 in the noise unit, 139 in the ingress write register, 128 in the held-word register and 100 in the reduction.
 
-The macro clock pins (``clk`` of each SRAM, ``rclk`` and ``wclk`` of the register file, ten in all) are taken off the clock net before the tree is built, because the builder would otherwise give the macros a tree of their own, clocked well apart from the flip-flops. After the tree is built, each macro gets a BUFx6f clock buffer placed 2.5 um outside the edge that carries its clock pin, and the buffer's input is tapped from the register tree. The tap is the tree driver, among those that carry the macro's own clock, at which the macro pin arrives nearest to 60 ps before the flip-flops' mean arrival at SS. The four best candidates by an estimate from driver arrival and distance are each connected and timed on placement parasitics, and the best is kept. Sixty ps early covers the macros' 50 ps input hold without a delay chain on every macro input and costs only setup margin into the macros. Hung straight on a leaf net, the macro pins lay 36 to 112 um from their driver and arrived up to 95 ps late, and the long wire slowed the clock edge at the flip-flops on that leaf. Routed, the pins come out less early than the placement estimate: in r06 they arrived 17 to 56 ps before the flip-flops' mean at SS (41 ps on average) and 19 to 39 ps before it at FF.
+The macro clock pins (``clk`` of each SRAM, ``rclk`` and ``wclk`` of the register file, ten in all) are taken off the clock net before the tree is built, because the builder would otherwise give the macros a tree of their own, clocked well apart from the flip-flops. After the tree is built, each macro gets a BUFx6f clock buffer placed 2.5 um outside the edge that carries its clock pin, and the buffer's input is tapped from the register tree. The tap is the tree driver, among those that carry the macro's own clock, at which the macro pin arrives nearest to 60 ps before the flip-flops' mean arrival at SS. The four best candidates by an estimate from driver arrival and distance are each connected and timed on placement parasitics, and the best is kept. Sixty ps early covers the macros' 50 ps input hold without a delay chain on every macro input and costs only setup margin into the macros. Hung straight on a leaf net, the macro pins lay 36 to 112 um from their driver and arrived up to 95 ps late, and the long wire slowed the clock edge at the flip-flops on that leaf. Routed, the pins come out less early than the placement estimate: in r08 they arrived 19 to 58 ps before the flip-flops' mean at SS (41 ps on average) and 20 to 40 ps before it at FF.
 
-Port delays count from the mean clock arrival at the flip-flops, so every register on a port path must lie near that mean. The flow does not steer these registers, and ``make check-clock-skew`` holds each of them within 30 ps of the mean in ``func`` at SS and FF, and within 250 ps (5% of the period) in ``shift``, where ``scan_en`` reaches every flip-flop. In r06 the farthest port register in ``func`` was ``u_egress.m_axis_tdata[50]``, 19.5 ps from the mean at SS and 17.6 ps at FF.
+Port delays count from the mean clock arrival at the flip-flops, so every register on a port path must lie near that mean. The flow does not steer these registers, and ``make check-clock-skew`` holds each of them within 30 ps of the mean in ``func`` at SS and FF, and within 250 ps (5% of the period) in ``shift``, where ``scan_en`` reaches every flip-flop. In r08 the farthest port register in ``func`` was ``u_bank.g_root[0].data_in[121]``, 19.8 ps before the mean at SS, and ``u_egress.m_axis_tdata[49]``, 16.7 ps after it at FF.
 
-.. list-table:: Clock insertion delay (r06, ``func``, midway between early and late arrival)
+.. list-table:: Clock insertion delay (r08, ``func``, midway between early and late arrival)
    :header-rows: 1
 
    * - Sinks
@@ -276,28 +276,28 @@ Port delays count from the mean clock arrival at the flip-flops, so every regist
      - Skew (ps)
    * - 7,644 flip-flops
      - SS
-     - 359.9
-     - 398.5
-     - 427.0
-     - 67.1
+     - 354.0
+     - 394.3
+     - 420.5
+     - 66.5
    * - 7,644 flip-flops
      - FF
-     - 233.9
-     - 262.4
-     - 286.0
-     - 52.1
+     - 228.6
+     - 257.7
+     - 278.9
+     - 50.3
    * - 10 macro clock pins
      - SS
-     - 342.4
-     - 357.8
-     - 381.1
-     - 38.7
+     - 336.3
+     - 353.6
+     - 375.6
+     - 39.3
    * - 10 macro clock pins
      - FF
-     - 223.4
-     - 231.1
-     - 243.9
-     - 20.5
+     - 217.3
+     - 226.4
+     - 238.2
+     - 20.9
 
 After the macro taps, the flow reads its constraints again with propagated clocks, so that the port delays follow the mean arrival of the built tree, and repairs setup and hold with the margins given below.
 
@@ -319,7 +319,7 @@ Scan is full scan with eight chains. The tool's scan replacement fails on ASAP7,
      - 956
      - not inverted
 
-``scan_en`` reaches 7,656 pins, those of the 7,644 flip-flops and of the twelve clock gates. The placer's repair buffered it as one chain of buffers with about 50 loads each, and in r03 it missed the 2.5 ns that the half-period input delay leaves at the shift period by 1.4 ns. The flow SDC does not time ``scan_en`` at the shift period, so no later repair would fix it. After resizing, the flow therefore removes those buffers and builds a tree by location. Leaves of at most 32 pins are driven by BUFx4f, and groups of at most 12 buffers by BUFx8 and then BUFx12f, each group split in halves along its longer side and its buffer placed at the centre of its loads. For 7,656 pins this gives 256 leaf buffers, 32 above them and 4 at the top, driven from the port's net, and a design repair then adds repeaters between the port and the top of the tree. Shift setup at SS was +1,781 ps in r06.
+``scan_en`` reaches 7,656 pins, those of the 7,644 flip-flops and of the twelve clock gates. The placer's repair buffered it as one chain of buffers with about 50 loads each, and in r03 it missed the 2.5 ns that the half-period input delay leaves at the shift period by 1.4 ns. The flow SDC does not time ``scan_en`` at the shift period, so no later repair would fix it. After resizing, the flow therefore removes those buffers and builds a tree by location. Leaves of at most 32 pins are driven by BUFx4f, and groups of at most 12 buffers by BUFx8 and then BUFx12f, each group split in halves along its longer side and its buffer placed at the centre of its loads. For 7,656 pins this gives 256 leaf buffers, 32 above them and 4 at the top, driven from the port's net, and a design repair then adds repeaters between the port and the top of the tree. Shift setup at SS was +1,768 ps in r08.
 
 Budgets and margins
 ~~~~~~~~~~~~~~~~~~~
@@ -358,7 +358,7 @@ Budgets and margins
      - 25%
      - routed slew came out up to 17% above the estimate that repair works from (376 ps against the 320 ps limit in r05)
 
-The repair margins apply after the clock tree and after global routing. They are set from the loss seen between global routing and the routed, extracted design, and left +16.6 ps of setup at SS and +7.2 ps of hold at FF in r07. The flow has no post-route ECO stage yet (see runs/r06-third-signoff.rst).
+The repair margins apply after the clock tree and after global routing. They are set from the loss seen between global routing and the routed, extracted design, and left +16.6 ps of setup at SS and +7.2 ps of hold at FF in r08, the signed-off run. The flow has no post-route ECO stage, because the routed design meets every limit without one (an ECO tried on r06 is recorded with that run).
 
 Floorplan
 ---------
@@ -438,7 +438,7 @@ The pin edges follow the data flow, and the south edge, which faces the uplink c
      - west
      - whole edge
 
-Within its span the pin placer puts each pin where it shortens the pin's net. In r06 the ``s_axis`` pins lay between x = 154.9 and 167.4 um, the ``m_axis`` pins between y = 2.5 and 28.7 um next to the register file, and the west pins between y = 1.7 and 95.8 um.
+Within its span the pin placer puts each pin where it shortens the pin's net. In r08 the ``s_axis`` pins lay between x = 154.9 and 167.4 um, the ``m_axis`` pins between y = 2.5 and 28.7 um next to the register file, and the west pins between y = 1.7 and 95.8 um.
 
 Power grid
 ~~~~~~~~~~
@@ -485,7 +485,7 @@ The reasons for each layer are these.
 - The M5 to M8 stacks are built with a cut pitch of 0.078 um and the M8 to M9 vias with 0.114 um, because the default via arrays break the cut spacing of V6 and V7 (0.045 and 0.046 um) and of V8.
 - Each SRAM and the register file has a macro grid, with a 2 um halo, that joins its M4 supply pins to the M5 straps that cross it.
 
-The grid is sized for the register file. The sign-off takes it as 8.24 mW (6.7 mW of its own Liberty model plus the 1.5 mW of the requirements, r06), which is 11.8 mA at 0.7 V drawn from an 8.36 um macro in the corner of the core. The whole block draws about 94 mA (65.5 mW, r06), about 3 mA for each of the 31 M9 pairs, so the register file alone takes the current of four pairs. The limit of 3% per rail is 21 mV at 0.7 V. The static IR limit is held with each 256 x 128 SRAM taken as 4 mW, accessed every cycle, and the register file as 1.5 mW, each added to the macro's own Liberty power.
+The grid is sized for the register file. The sign-off takes it as 8.24 mW (6.7 mW of its own Liberty model plus the 1.5 mW of the requirements, r08), which is 11.8 mA at 0.7 V drawn from an 8.36 um macro in the corner of the core. The whole block draws about 94 mA (65.5 mW, r08), about 3 mA for each of the 31 M9 pairs, so the register file alone takes the current of four pairs. The limit of 3% per rail is 21 mV at 0.7 V. The static IR limit is held with each 256 x 128 SRAM taken as 4 mW, accessed every cycle, and the register file as 1.5 mW, each added to the macro's own Liberty power.
 
 In r06 the grid had M5 every 5.4 um, M8 every 21.6 um and M9 every 24 um, and the sign-off measured 5.42% on VDD and 5.08% on VSS at the register file. An analysis of the r06 placement with the same macro powers compared the grid steps below, and the last grid is the one in the flow.
 
@@ -507,6 +507,8 @@ In r06 the grid had M5 every 5.4 um, M8 every 21.6 um and M9 every 24 um, and th
    * - as above, M5 2.7 um
      - 1.75%
      - 1.81%
+
+The sign-off measured 1.78% on VDD and 1.83% on VSS on the routed r08 design with this grid (12.5 and 12.8 mV, both at the register file).
 
 Size
 ----

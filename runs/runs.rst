@@ -94,3 +94,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; deck not run
      - 8,207
      - r07-fourth-route.rst
+   * - r08
+     - 4e58f70
+     - 4
+     - GDS from a clean checkout, full sign-off (PASS), release run (PASS)
+     - +16.6 (func); +1,768 (shift)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router; 0 deck
+     - 8,060
+     - r08-clean-signoff.rst

@@ -4,32 +4,37 @@ Bellwort-PRACH is the FR2 PRACH detection and uplink beam-selection engine of a 
 
 ![routed block](runs/r07-route.png)
 
-The picture is the routed block of run r07: the correlation buffer's four SRAM pairs on the west, the lanes, noise unit and control on the east, and the register file at the south-east corner.
+The picture is the routed block: the correlation buffer's four SRAM pairs on the west, the lanes, noise unit and control on the east, and the register file at the south-east corner. It was drawn from run r07, whose layout run r08 rebuilt identically from a clean checkout.
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run, r06 (flow of commit ea1dfd4), failed on static IR drop at the register file (5.4%) and one functional setup endpoint (-2.8 ps). The flow was then changed (power grid, commit 6cd62c0; setup margin, commit 501c4a5) and run again as r07, on which the sign-off's IR, slack, electrical and clock checks were run and pass: IR drop 1.8%, setup +16.6 ps at SS, hold +7.2 ps at FF. The other checks have not been run on r07, DRC among them, and no full `make signoff` from a clean checkout has finished. `signoff/pending` lists the record, whose figures are still r06's. The RTL is that of commit 8c1b571 in every run.
+The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. The figures below are those of r08.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clock | 813.8 ps (1228.8 MHz) | func setup at SS +16.6 ps routed | r07 |
-| hold | SS and FF, 8 ps uncertainty | +14.9 ps at SS, +7.2 ps at FF | r07 |
-| shift mode | 5 ns | setup +1,768 ps at SS | r07 |
-| running-best register | single cycle, no exception | +115.5 ps routed at SS; no exception in any mode | r06, `make check-running-best` |
-| size | about 50,000 cells, LANES 4 to 16 | 53,315 cells synthesized at LANES = 4 | r06 |
-| flip-flops | about 7,300 | 7,644 | r06 |
-| outline | 4:1 at 53%, frozen | die 381.834 x 98.55 um (37,630 um2), core 377.514 x 94.23 um; 55% after routing | r07, locked goal |
-| SLVT share | at most 25% of cells | 5.09% | r06, `make check-slvt` |
-| clock tree | port registers within 30 ps of the mean | insertion 360 to 427 ps, skew 67 ps at SS; port registers within 19.5 ps | r06, `make check-clock-skew` |
-| clock and data slew | 60 ps on clock pins at TT, 320 ps | 31.3 ps, 314.7 ps | r07 |
-| occasion bound | 1,024 + 65,536 / LANES + 384 = 17,792 at four lanes | 17,442 cycles | bench workload run |
-| static IR drop | 3% per rail | 1.78% VDD, 1.83% VSS | r07 |
-| DRC, LVS, routing | no rule beyond a stock block's; clean | 0 markers, clean, 0 router violations in r06; r07 routed with 0 router violations, deck and LVS not run | r06, r07 |
-| power | on the workload | 65.5 mW at TT (SRAM views typical only, an estimate) | r06 |
+| clock | 813.8 ps (1228.8 MHz) | func setup at SS +16.6 ps routed | r08 |
+| hold | SS and FF, 8 ps uncertainty | +14.9 ps at SS, +7.2 ps at FF | r08 |
+| shift mode | 5 ns | setup +1,768 ps at SS | r08 |
+| running-best register | single cycle, no exception | +116.8 ps routed at SS; no exception in any mode | r08, `make check-running-best` |
+| size | about 50,000 cells, LANES 4 to 16 | 53,315 cells synthesized at LANES = 4; 58,537 placed | r08 |
+| flip-flops | about 7,300 | 7,644 | r08 |
+| outline | 4:1 at 53%, frozen | die 381.834 x 98.55 um (37,630 um2), core 377.514 x 94.23 um; 55.3% after routing | r08, locked goal |
+| SLVT share | at most 25% of cells | 5.39% | r08, `make check-slvt` |
+| clock tree | port registers within 30 ps of the mean | insertion 354.0 to 420.5 ps, skew 66.5 ps at SS; port registers within 19.8 ps | r08, `make check-clock-skew` |
+| clock and data slew | 60 ps on clock pins at TT, 320 ps | 31.3 ps, 314.7 ps | r08 |
+| occasion bound | 1,024 + 65,536 / LANES + 384 = 17,792 at four lanes | 17,442 cycles | r08, bench workload run |
+| static IR drop | 3% per rail | 1.78% VDD, 1.83% VSS | r08 |
+| DRC, LVS, routing | no rule beyond a stock block's; clean | 0 markers, clean, 0 router violations | r08 |
+| power | on the workload | 65.5 mW at TT with the macros taken as always accessed (SRAM views typical only, an estimate) | r08 |
 
-Closed: specification and interface, design review, reference model, RTL at full size, testbench (nine runs, all passing on RTL and both netlists), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, DRC, LVS, slew, the hand-off views with their own check (`make views`), and the CI checks.
+Closed: specification and interface, design review, reference model, RTL at full size, testbench (nine runs, all passing on RTL and both netlists), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, the power grid and static IR drop, timing in both modes at every corner, DRC, LVS, slew, the hand-off views with their own check (`make views`), the sign-off record, and the CI checks.
 
-Open: a complete `make signoff` from a clean checkout with the current flow (r06 and r07 ran on the work tree's build, and r07 only partly), and with it DRC and LVS of the new grid and `runs/signoff.csv`; a post-route ECO stage (tried on r06 and left out, see `runs/r06-third-signoff.rst`); the release 1.0.
+Open, and known limits of what was checked:
+
+- The SRAM and register file views are abstract and typical only, so every timing, power and IR figure that involves them is an estimate.
+- The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390 in r08). Two more draws on the same layout also passed, but the layout has not been checked in every window.
+- The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
+- The flow has no post-route ECO stage, since the routed design meets every limit without one.
 
 ## Using it
 

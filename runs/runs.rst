@@ -105,3 +105,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; 0 deck
      - 8,060
      - r08-clean-signoff.rst
+   * - r09
+     - cc028a6
+     - 4
+     - GDS from a clean checkout, full sign-off (PASS), release run; release 1.0
+     - +16.6 (func); +1,768 (shift)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router; 0 deck
+     - 8,060
+     - r09-release.rst

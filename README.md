@@ -8,7 +8,7 @@ The picture is the routed block: the correlation buffer's four SRAM pairs on the
 
 ## Status
 
-The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. The figures below are those of r08.
+The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. Release 1.0 was signed off again from a clean checkout (r09, below) with the same layout and figures. The figures below are those of r08.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,6 +36,12 @@ Open, and known limits of what was checked:
 - The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
 - The flow has no post-route ECO stage, since the routed design meets every limit without one.
 
+## Release 1.0
+
+Release 1.0 is commit cc028a6. It contains the RTL of commit 8c1b571 at `LANES` = 4, the testbench and gate bench, the constraints of both modes, the flow and its hooks (synthesis, scan, floorplan, power grid, placement, clock tree, routing), the view scripts, the project's own checks, the documents and the run records through r08. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are not committed: `make signoff` builds them into `build/flow/views`.
+
+On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS (30 checks) (run r09, `runs/r09-release.rst`). Later commits add only run records and this section. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
+
 ## Using it
 
 The tools the project needs are installed on the build machine: OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD and the sign-off command `signoff`, which judges the design and which the project neither wraps nor tests. Python 3 runs the reference model.
@@ -48,6 +54,7 @@ The tools the project needs are installed on the build machine: OpenROAD-flow-sc
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, into `build/flow` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, then `make check-views`, which holds them to the block |
 | `make signoff` | everything from a clean tree to GDS, then `signoff run` and the project's own checks |
+| `signoff run signoff/prach.toml --release` | the release bars, after `make signoff` |
 | `make check-reset-x`, `make check-scan`, `make check-slvt`, `make check-clock-skew`, `make check-running-best`, `make check-views` | the four-state reset check, the scan shift simulation, the SLVT share, clock skew and insertion per mode and corner, the running-best register's routed slack, and the views against the block; each has a `-fault` target that must fail |
 
 `build/` holds every generated file and can be a link to a cache outside the checkout.

@@ -144,20 +144,25 @@ check-views:
 	done; \
 	exit $$status
 
-# one s_axis pin moved to the south edge of the LEF, and one setup arc of the
-# slow model made 30 ps longer, each in a copy of the views
+# one s_axis pin moved to the south edge of the LEF, one setup arc of the slow
+# model made 30 ps longer, and the fast model written with both corners
+# loaded, each in a copy of the views
 VIEWS_FAULT = $(FAULTS)/views_fault
 check-views-fault:
 	rm -rf $(VIEWS_FAULT)
-	for fault in south_pin slow_setup; do \
+	for fault in south_pin slow_setup fast_both_corners; do \
 	  mkdir -p $(VIEWS_FAULT)/$$fault/views && \
 	  ln -s $(abspath $(VIEWS_DIR))/* $(VIEWS_FAULT)/$$fault/views/ || exit 1; \
 	done
-	rm $(VIEWS_FAULT)/south_pin/views/prach.lef $(VIEWS_FAULT)/slow_setup/views/prach_slow.lib
+	rm $(VIEWS_FAULT)/south_pin/views/prach.lef $(VIEWS_FAULT)/slow_setup/views/prach_slow.lib \
+	  $(VIEWS_FAULT)/fast_both_corners/views/prach_fast.lib
 	python3 tests/faults/views_break.py south-pin $(VIEWS_DIR)/prach.lef $(VIEWS_FAULT)/south_pin/views/prach.lef
 	python3 tests/faults/views_break.py slow-setup $(VIEWS_DIR)/prach_slow.lib $(VIEWS_FAULT)/slow_setup/views/prach_slow.lib
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/views_both_corners.tcl RUN_LOG_NAME_STEM=views_fault_both_corners \
+	  VIEWS_DIR=$(VIEWS_DIR) FAULT_LIB_OUT=$(VIEWS_FAULT)/fast_both_corners/views/prach_fast.lib > /dev/null
 	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=layout VIEWS_LOG=check_views_south_pin VIEWS_DIR=$(VIEWS_FAULT)/south_pin/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/south_pin,$(VIEWS_FAULT)/south_pin/check.log,views_break south-pin,^VIEWS FAIL: layout: signal pin s_axis_tdata\[0\] lies on the south edge)
 	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=slow VIEWS_LOG=check_views_slow_setup VIEWS_DIR=$(VIEWS_FAULT)/slow_setup/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/slow_setup,$(VIEWS_FAULT)/slow_setup/check.log,views_break slow-setup,^VIEWS FAIL: slow: s_axis_tvalid setup rise: model \+30\.[0-9] ps)
+	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=fast VIEWS_LOG=check_views_fast_both_corners VIEWS_DIR=$(VIEWS_FAULT)/fast_both_corners/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/fast_both_corners,$(VIEWS_FAULT)/fast_both_corners/check.log,views_both_corners,^VIEWS FAIL: fast: m_axis_[a-z]+(\[[0-9]+\])? clock-to-output (rise|fall): model [-+][0-9]+)
 
 # routed clock tree and the running-best register, each with its planted fault
 SKEW_ODB ?= $(FLOW_RESULTS)/6_final.odb

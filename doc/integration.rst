@@ -89,6 +89,8 @@ The views are read as follows.
 
 ``make check-views`` holds the views to the block. The LEF must be the size of the frozen die, with every signal pin on its edge on M1 to M7, none on the south edge, each where the database places it, the supply pins on M9 only, and obstructions on every layer that the block routes on. The netlist must have the database's ports and directions, and each mode's SDC must read back without a warning. Each corner's Liberty model is timed in a session of its own against the block at that corner, both without port delays or derates, and every arc of the ``s_axis`` and ``m_axis`` ports must agree within 5 ps. On the r08 database the 658 arcs agreed within 4.2 ps at SS and 4.9 ps at FF.
 
+A fast model must not be written in a session that also holds the slow corner. Written that way from the r08 database (``-scene fast`` with both corners loaded), its 134 clock-to-output arcs came out 176 to 234 ps longer than the block's at FF, while the input setup and hold arcs still agreed. For ``m_axis_tvalid`` at the smallest load it gave 523 ps, against 524 ps in the slow model and 329 ps in the fast model written alone. A top that reads such a model sees hold on the paths out of the block that much better than it is. ``make check-views-fault`` writes such a model as one of its planted faults, and ``make check-views`` must fail on it.
+
 The Liberty models carry no OCV derate, because ``write_timing_model`` drops ``set_timing_derate``. Timed with the 5% derates of its own constraints, the block's input setup at SS is about 30 ps tighter than the model's arc (r06). The top must therefore apply its own derate to the models, or keep that margin on the block's inputs.
 
 Clock, reset and modes

@@ -40,7 +40,7 @@ Open, and known limits of what was checked:
 
 Release 1.0 is commit cc028a6. It contains the RTL of commit 8c1b571 at `LANES` = 4, the testbench and gate bench, the constraints of both modes, the flow and its hooks (synthesis, scan, floorplan, power grid, placement, clock tree, routing), the view scripts, the project's own checks, the documents and the run records through r08. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are not committed: `make signoff` builds them into `build/flow/views`.
 
-On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add only run records and this section. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
+On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section and one more planted fault for the views check (a fast model written with both corners loaded), and change nothing that the views or the layout are built from. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
 
 ## Using it
 

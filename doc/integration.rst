@@ -208,6 +208,23 @@ Power was measured by the sign-off on the final netlist with extracted parasitic
      - 128.2 mW
      - 262.2 mW
 
+The leakage of the standard cells rises about fifteenfold from the fast corner to the slow, hot one. ``make flow-reports`` reads it from each corner's Liberty at default state probabilities, on the final database of r08, and prints it in each report's heading. The macro figure comes from their typical-only views at every corner, so it is an estimate and does not follow temperature.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells, one instance
+     - Macros, one instance
+   * - SS, 0.63 V, 100 C (func)
+     - 0.80 mW
+     - 1.16 mW (typical view)
+   * - FF, 0.77 V, 0 C (func)
+     - 0.05 mW
+     - 1.16 mW (typical view)
+
+The SLVT share is 5.39% of the cells (r08). The DECAP, filler and tap cells have no Liberty model and are not counted.
+
 Static IR drop
 --------------
 

@@ -35,6 +35,26 @@ line [format "setup: worst slack %.1f ps, total negative slack %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}]]
 line [format "hold: worst slack %.1f ps, total negative slack %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd min]] / 1000.0}]]
+
+# leakage at this corner, from the Liberty state tables at default activity
+set cell_leakage 0.0
+set macro_leakage 0.0
+set counted 0
+foreach inst [sta::network_leaf_instances] {
+  if {[$inst liberty_cell] eq "NULL"} continue
+  set leakage [lindex [sta::instance_power $inst [sta::cmd_scene]] 2]
+  if {[string match fake* [get_property $inst ref_name]]} {
+    set macro_leakage [expr {$macro_leakage + $leakage}]
+  } else {
+    set cell_leakage [expr {$cell_leakage + $leakage}]
+    incr counted
+  }
+}
+if {$counted == 0} {
+  error "no standard cell has a Liberty model at corner $corner"
+}
+line [format "leakage: standard cells %.3f mW over %d cells, macros %.3f mW" \
+  [expr {$cell_leakage * 1e3}] $counted [expr {$macro_leakage * 1e3}]]
 close $report
 
 # worst paths

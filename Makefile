@@ -11,6 +11,7 @@ test:
 test-function:
 	signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-fault
+	$(MAKE) --no-print-directory bench-long bench-long-fault
 
 test-flow: ci-flow
 	signoff run signoff/prach.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -257,6 +258,38 @@ check-reset-x-fault:
 	cp -r rtl $(CHECKS)/reset_x_fault/
 	patch -p1 -s --batch --forward -d $(CHECKS)/reset_x_fault -i $(CURDIR)/tests/faults/reset_x_tvalid.patch
 	$(call expect_failure,scripts/reset_xcheck/run.sh --source $(CHECKS)/reset_x_fault --out $(CHECKS)/reset_x_fault/out,$(CHECKS)/reset_x_fault/check.log,reset_x_tvalid,m_axis_tvalid [1-9])
+
+# long run, about 6.8 million cycles
+# the sign-off command repeats its bench runs at gate level and for every
+# mutant, so this run stays out of design.json and is built and run here
+LONG_SOURCE ?= .
+LONG_WORK ?= build/tb-long
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS := sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: bench-long bench-long-fault
+
+bench-long:
+	mkdir -p $(LONG_WORK)
+	verilator --binary --timing -Wno-fatal -j 3 --top-module prach_tb --Mdir $(LONG_WORK)/prach_tb -o prach_tb \
+	  $(addprefix $(LONG_SOURCE)/,$(BENCH_RTL)) $(BENCH_MODELS) tb/prach_tb.sv > $(LONG_WORK)/build.log 2>&1 \
+	  || { tail -30 $(LONG_WORK)/build.log; exit 1; }
+	$(LONG_WORK)/prach_tb/prach_tb +test=long +period_ns=0.8138 > $(LONG_WORK)/long.log 2>&1; \
+	code=$$?; \
+	grep -E '^(case|error|FIGURE|BENCH)|walltime' $(LONG_WORK)/long.log; \
+	last=$$(grep -v '^- ' $(LONG_WORK)/long.log | tail -1); \
+	test $$code = 0 && test "$$last" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(LONG_WORK)/long.log
+
+# each fault patched into a copy of the RTL
+LONG_FAULT = $(CHECKS)/long_fault
+bench-long-fault:
+	rm -rf $(LONG_FAULT)
+	for fault in sweep_number_narrow searched_bit7_stuck; do \
+	  mkdir -p $(LONG_FAULT)/$$fault && cp -r rtl $(LONG_FAULT)/$$fault/ && \
+	  patch -p1 -s --batch --forward -d $(LONG_FAULT)/$$fault -i $(CURDIR)/tests/faults/$$fault.patch || exit 1; \
+	done
+	$(call expect_failure,$(MAKE) --no-print-directory bench-long LONG_SOURCE=$(LONG_FAULT)/sweep_number_narrow LONG_WORK=$(LONG_FAULT)/sweep_number_narrow/work,$(LONG_FAULT)/sweep_number_narrow/check.log,sweep_number_narrow,^error: cycle [0-9]+: case report 32768 beat 1: expected 8000800001000000 last 0. got 8000000001000000 last 0)
+	$(call expect_failure,$(MAKE) --no-print-directory bench-long LONG_SOURCE=$(LONG_FAULT)/searched_bit7_stuck LONG_WORK=$(LONG_FAULT)/searched_bit7_stuck/work,$(LONG_FAULT)/searched_bit7_stuck/check.log,searched_bit7_stuck,^error: cycle [0-9]+: case report 0 beat 1: expected 80000000ff000000 last 0. got 800000007f000000 last 0)
 
 # SCAN_NETLIST may also name an .odb, which the check writes a netlist from
 check-scan:

@@ -1,9 +1,11 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench, ``prach_tb``, against a reference model written from the Interface document. The model (``model/prach_model.py``) computes the expected report words of a stream of packets, idle gaps and resets, and ``model/gen_cases.py`` writes each run's stimulus and expected words into ``tests/cases/<run>/``. The generator is seeded, so the committed files are rebuilt bit for bit by ``python3 model/gen_cases.py``. The model's own checks (hand-computed lane values, tie rules by brute force, framing, sweeps and reset on small streams) run with ``python3 -m unittest discover model``.
+The block is verified at its ports by one self-checking testbench, ``prach_tb``, against a reference model written from the Interface document. The model (``model/prach_model.py``) computes the expected report words of a stream of packets, idle gaps and resets, and ``model/gen_cases.py`` writes each run's stimulus and expected words into ``tests/cases/<run>/``. The generator is seeded, so the committed files are rebuilt bit for bit by ``python3 model/gen_cases.py``. The model's own checks (hand-computed lane values, tie rules by brute force, framing, sweeps, the sweep number's wrap and reset on small streams) run with ``python3 -m unittest discover model``.
 
 The bench drives the input stream from the case file, compares every report word and ``tlast`` with the expected words, and ends with ``BENCH PASS`` only when everything matched and every expected report arrived. Every run has a watchdog on the total cycle budget and on 100,000 cycles without a transfer. A second bench, ``prach_gate_tb``, runs the same cases and watches the clock gates inside the design (see Clock gates).
+
+Three records keep long cases small. In the stimulus, a repeat record drives the next N records K times, and a replay record drives a range of earlier beats once more. In the expected words, a repeat record expects the next N words K times, with the sweep number of every header word one higher on each pass, modulo 65,536. The generator feeds every pass to the model and checks it against the first pass before folding it into a repeat record. Repeats and replays do not nest.
 
 Runs
 ----
@@ -31,6 +33,22 @@ Runs
      - random gaps on the input stream and random ``m_axis_tready``, long stalls during drains, occasions queued behind busy sides
    * - ``+test=stalls +seed=2``
      - the same case with another backpressure pattern
+   * - ``+test=long``
+     - a sweep of 255 one-root occasions, all searched, whose entries come from occasions 0, 1, 128 and 254, then 65,534 sweeps of one discarded occasion (a header alone with ``tlast``, index 0, sweep length 1) around full reports at sweep numbers 32,768, 0 and 1, for 65,538 reports after one reset
+
+The long run takes about 6.8 million cycles (13 s of simulation), most of them in the 65,534 reports of empty sweeps at 86 cycles each. The sign-off command repeats its bench runs in the gate-level simulations and for every mutant, so the long run is left out of its runs. ``make bench-long`` builds ``prach_tb`` on its own and runs it, and passes only on a last line of ``BENCH PASS``. ``make test-function`` runs it, with the planted faults below, and ``tb/run.sh long`` runs it on both benches.
+
+``make bench-long-fault`` applies each patch below to a copy of the RTL and expects the long run to fail with the line shown. The nine other runs pass on both copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Lines printed by the bench
+   * - sweep number counter 15 bits wide in ``prach_egress`` (``tests/faults/sweep_number_narrow.patch``)
+     - ``error: cycle 3940902: case report 32768 beat 1: expected 8000800001000000 last 0, got 8000000001000000 last 0``, the same for each later header, then ``BENCH FAIL: too many errors``
+   * - bit 7 of the searched-occasions count stuck at 0 in ``prach_ingress`` (``tests/faults/searched_bit7_stuck.patch``)
+     - ``error: cycle 1118469: case report 0 beat 1: expected 80000000ff000000 last 0, got 800000007f000000 last 0``, then ``BENCH FAIL: 1 errors``
 
 Checks at the ports in every run:
 
@@ -113,4 +131,4 @@ The sign-off command measures line and branch coverage over the runs of both ben
 Not covered
 -----------
 
-The gate bench knows the block to be idle only after the end of each case's stimulus, so idle stretches inside a run are not checked, and the gate bench is not part of the sign-off's gate-level simulation of the synthesized and final netlists. The sweep number is seen only up to about 20 in the bench, so its upper bits and its wrap at 65,536 are not exercised, and neither is a count of searched occasions near 255 in one sweep. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.
+The gate bench knows the block to be idle only after the end of each case's stimulus, so idle stretches inside a run are not checked, and the gate bench is not part of the sign-off's gate-level simulation of the synthesized and final netlists. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.

@@ -25,6 +25,8 @@ OP_READY = 0x40
 OP_SOURCE = 0x50
 OP_CONFIG = 0x60
 OP_HOLD = 0x70
+OP_REPEAT = 0x80
+OP_REPLAY = 0x90
 OP_END = 0xF0
 
 # where the next beat sits during a reset: off the bus until core_rst_n rises,
@@ -45,11 +47,24 @@ ANCHOR_REPORT = 2
 # expected record kinds, bits 71:68 of a record
 EXPECT_WORD = 0x0
 EXPECT_RESET = 0x1
+EXPECT_REPEAT = 0x2
 EXPECT_END = 0xF
 
 STIMULUS_DEPTH = 65536
 EXPECT_DEPTH = 16384
 NO_STOP = 0xFFFFFFFF
+
+
+def advanced(words, step):
+    """Report items with the sweep number of every header word `step` higher."""
+    moved = []
+    for item in words:
+        kind, word, last = item
+        if word >> 63:
+            number = (((word >> 32) & pm.MASK16) + step) & pm.MASK16
+            word = (word & ~(pm.MASK16 << 32)) | (number << 32)
+        moved.append((kind, word, last))
+    return moved
 
 
 # packets
@@ -219,6 +234,9 @@ class Run:
         self.records = []
         self.beats = 0
         self.idle = 0
+        self.drain = 0
+        self.folded = 0
+        self.folds = []
 
     def label(self, text):
         self.model.label = text
@@ -228,7 +246,9 @@ class Run:
 
     def send(self, beats, mark=False, anchor=False, prompt=False):
         """mark: interval measured from the first beat; anchor: the hold-off
-        window counts from the last beat; prompt: every beat is taken at once"""
+        window counts from the last beat; prompt: every beat is taken at once.
+        Returns the position of the first record."""
+        first = len(self.records)
         for position, (data, last) in enumerate(beats):
             opcode = OP_BEAT | (OP_LAST if last else 0)
             if mark and position == 0:
@@ -240,6 +260,49 @@ class Run:
             self.record(opcode, data)
             self.model.beat(data, last)
             self.beats += 1
+        return first
+
+    def replay(self, first, count):
+        """Drives the plain beats of records first to first + count - 1 again."""
+        beats = self.records[first:first + count]
+        if len(beats) != count or any(opcode not in (OP_BEAT, OP_BEAT | OP_LAST) for opcode, _ in beats):
+            raise ValueError(f"{self.name}: a replay covers plain beats only")
+        self.record(OP_REPLAY, (first + 1) | (count << 32))
+        for opcode, data in beats:
+            self.model.beat(data, bool(opcode & OP_LAST))
+            self.beats += 1
+
+    def repeat(self, beats, times):
+        """Sends `beats` `times` times through one repeat record.  Each pass
+        must end exactly one sweep, and the bench expects the first pass's
+        report again on every later pass with the sweep number one higher, so
+        every later pass is checked against that here and then folded away."""
+        if times < 1:
+            raise ValueError(f"{self.name}: a repeat needs at least one pass")
+        position = len(self.records)
+        self.record(OP_REPEAT)
+        output_first = len(self.model.output)
+        notes_first = len(self.model.notes)
+        number = self.model.sweep_number
+        self.send(beats)
+        self.records[position] = (OP_REPEAT, (len(self.records) - position - 1) | (times << 32))
+        template = self.model.output[output_first:]
+        if len(template) != pm.REPORT_BEATS or len(self.model.notes) != notes_first + 1:
+            raise ValueError(f"{self.name}: a repeated pass must end exactly one sweep")
+        note = self.model.notes[-1].split(", ", 1)[1]
+
+        for step in range(1, times):
+            for data, last in beats:
+                self.model.beat(data, last)
+                self.beats += 1
+            if (self.model.output[output_first + pm.REPORT_BEATS:] != advanced(template, step)
+                    or self.model.notes[-1].split(", ", 1)[1] != note):
+                raise ValueError(f"{self.name}: pass {step} of a repeat differs from the first")
+            del self.model.output[output_first + pm.REPORT_BEATS:]
+            del self.model.notes[notes_first + 1:]
+            self.folded += pm.REPORT_BEATS
+        self.drain += pm.REPORT_BEATS * times
+        self.folds.append((output_first, notes_first, times, number))
 
     def gap(self, cycles):
         self.record(OP_GAP, cycles)
@@ -259,7 +322,7 @@ class Run:
         self.record(OP_HOLD, roots * (pm.DELAYS + pm.DELAYS * pm.WEIGHTS // 16))
 
     def received(self):
-        return len(self.model.output)
+        return len(self.model.output) + self.folded
 
     def wait_all(self):
         self.record(OP_WAIT, self.received())
@@ -290,10 +353,10 @@ class Run:
         return total
 
     def estimate(self):
-        return self.search_cycles(4) + self.beats // 4 + self.idle
+        return self.search_cycles(4) + self.beats // 4 + self.idle + self.drain
 
     def budget(self):
-        return 2 * (self.search_cycles(4) + self.beats + self.idle) + 50000
+        return 2 * (self.search_cycles(4) + self.beats + self.idle + self.drain) + 50000
 
     def write(self):
         for position, (opcode, payload) in enumerate(self.records):
@@ -306,7 +369,13 @@ class Run:
                     raise ValueError(f"{self.name}: a streamed reset needs 16 plain beats after it")
             if opcode == OP_HOLD and self.records[position + 1][1] >> 120 != pm.TYPE_ZONES:
                 raise ValueError(f"{self.name}: hold-off check not on a zone table header")
-        if len(self.records) + 1 > STIMULUS_DEPTH or len(self.model.output) + 1 > EXPECT_DEPTH:
+            # repeats and replays never nest
+            if opcode == OP_REPEAT:
+                body = self.records[position + 1:position + 1 + (payload & pm.MASK32)]
+                if any(record[0] & 0xF0 not in (OP_BEAT, OP_GAP) for record in body):
+                    raise ValueError(f"{self.name}: a repeat covers beats and gaps only")
+        expected_lines = len(self.model.output) + len(self.folds) + 1
+        if len(self.records) + 1 > STIMULUS_DEPTH or expected_lines > EXPECT_DEPTH:
             raise ValueError(f"{self.name}: case files too long")
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -317,9 +386,12 @@ class Run:
             for opcode, payload in self.records:
                 out.write(f"{(opcode << 128) | payload:034x}\n")
 
+        repeats = {fold[0]: fold[2] for fold in self.folds}
         with open(os.path.join(folder, "expected.hex"), "w") as out:
             out.write(f"// {BANNER}\n")
-            for item in self.model.output:
+            for position, item in enumerate(self.model.output):
+                if position in repeats:
+                    out.write(f"{(EXPECT_REPEAT << 68) | pm.REPORT_BEATS | (repeats[position] << 32):018x}\n")
                 if item[0] == "word":
                     _, word, last = item
                     value = (EXPECT_WORD << 68) | (int(last) << 64) | word
@@ -328,11 +400,20 @@ class Run:
                 out.write(f"{value:018x}\n")
             out.write(f"{EXPECT_END << 68:018x}\n")
 
+        folded_notes = {fold[1]: fold for fold in self.folds}
         with open(os.path.join(folder, "notes.txt"), "w") as out:
             out.write(f"# {BANNER}\n")
             out.write(f"# estimated {self.estimate()} cycles at four lanes\n")
-            for ordinal, line in enumerate(self.model.notes):
-                out.write(f"case report {ordinal}, {line}\n")
+            ordinal = 0
+            for position, line in enumerate(self.model.notes):
+                if position in folded_notes:
+                    _, _, times, number = folded_notes[position]
+                    out.write(f"case reports {ordinal} to {ordinal + times - 1}, sweeps {number} to "
+                              f"{(number + times - 1) & pm.MASK16}, {line.split(', ', 1)[1]}\n")
+                    ordinal += times
+                else:
+                    out.write(f"case report {ordinal}, {line}\n")
+                    ordinal += 1
 
 
 # runs
@@ -1090,8 +1171,72 @@ def run_stalls():
     return run
 
 
+def run_long():
+    run = Run("long", 909)
+    rng = run.rng
+    run.start()
+    run.ready()
+
+    zones = random_zones(rng, 0, 32, list(range(64)))
+
+    def profile(low, high):
+        return planted_profile(rng, spans(zones, 0), 400, low, high)
+
+    # three profiles recur through the sweep, a stronger one enters at index 128
+    # and the strongest at 254, so later occasions take some entries
+    profiles = [profile(2000, 6000) for _ in range(3)] + [profile(5000, 9000)]
+    last = profile(7000, 11000)
+    scale, shift = pick_threshold([[p] for p in profiles[:3]], zones, share=0.5)
+    beams = rng.sample(range(256), 255)
+
+    run.label("sweep of 255 occasions")
+    run.send(roots_packet(1))
+    run.send(zone_packet(zones))
+    run.send(threshold_packet(scale, shift))
+    run.send(sweep_packet(255))
+    bodies = {}
+    for index in range(255):
+        if index == 254:
+            choice = len(profiles)
+        elif index < 128:
+            choice = index % 3
+        else:
+            choice = 3 if index == 128 else rng.randint(0, 3)
+        packet = occasion_packet(beams[index], index, [last if choice == len(profiles) else profiles[choice]])
+        if choice in bodies:
+            run.send(packet[:1])
+            run.replay(bodies[choice], pm.DELAYS)
+        else:
+            bodies[choice] = run.send(packet) + 1
+    sweep = run.model.output[-pm.REPORT_BEATS:]
+    winners = {beams.index((word >> 22) & 0xFF) for _, word, _ in sweep[1:] if word}
+    if (sweep[0][1] >> 24) & 0xFF != 255 or 128 not in winners or 254 not in winners:
+        raise ValueError(f"long: the sweep of 255 reports occasions {sorted(winners)}")
+
+    # an occasion header alone, with tlast, is discarded and ends a sweep of one
+    run.send(sweep_packet(1))
+    empty = cut_short(occasion_packet(0, 0, [profiles[0]]), 1)
+    numbers = []
+    for text in ("detections with bit 15 of the sweep number set", "first sweep after the wrap"):
+        run.label("empty sweeps")
+        run.repeat(empty, 32767)
+        run.label(text)
+        run.send(occasion_packet(rng.randint(0, 255), 0, [profile(2000, 8000)]))
+        numbers.append((run.model.output[-pm.REPORT_BEATS][1] >> 32) & pm.MASK16)
+
+    run.label("sweep of two after the wrap")
+    run.send(sweep_packet(2))
+    for index in range(2):
+        run.send(occasion_packet(rng.randint(0, 255), index, [profile(2000, 8000)]))
+    numbers.append((run.model.output[-pm.REPORT_BEATS][1] >> 32) & pm.MASK16)
+    if numbers != [32768, 0, 1]:
+        raise ValueError(f"long: sweep numbers {numbers} around the wrap")
+    run.end()
+    return run
+
+
 RUNS = [run_workload, run_extremes, run_ties, run_zones, run_errors, run_sweeps,
-        run_reset, run_stalls]
+        run_reset, run_stalls, run_long]
 
 
 def main():
@@ -1102,7 +1247,7 @@ def main():
         estimate = run.estimate()
         total += estimate
         print(f"{run.name:10s} {len(run.records):6d} records "
-              f"{sum(1 for item in run.model.output if item[0] == 'word') // pm.REPORT_BEATS:4d} reports "
+              f"{(sum(1 for item in run.model.output if item[0] == 'word') + run.folded) // pm.REPORT_BEATS:5d} reports "
               f"about {estimate} cycles")
     print(f"all runs about {total} cycles at four lanes")
 

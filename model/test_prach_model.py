@@ -265,11 +265,72 @@ class Sweeps(unittest.TestCase):
         feed(model, [gc.occasion_packet(1, 0, [strong]), gc.occasion_packet(2, 1, [strong])])
         self.assertEqual(entry_fields(words_of(model)[1]), (100, 1, 0, 0))
 
+    def test_header_alone_ends_sweep_of_one(self):
+        model = ready_model(length=3)
+        feed(model, [gc.cut_short(zero_occasion(0, beam=7), 1)])
+        self.assertEqual(headers(model), [])
+        feed(model, [gc.cut_short(zero_occasion(2, beam=7), 1), gc.sweep_packet(1),
+                     gc.cut_short(zero_occasion(0, beam=7), 1)])
+        words = words_of(model)
+        fields = [header_fields(h) for h in headers(model)]
+        self.assertEqual([(f["short"], f["invalid"], f["number"], f["searched"], f["occasions"],
+                           f["packets"]) for f in fields], [(0, 0, 0, 0, 2, 0), (0, 0, 1, 0, 1, 0)])
+        self.assertEqual(words[pm.REPORT_BEATS + 1:], [0] * pm.PREAMBLES)
+        self.assertEqual([item[2] for item in model.output].index(True), pm.REPORT_BEATS - 1)
+
+    def test_searched_count_reaches_255(self):
+        model = ready_model(length=255)
+        feed(model, [zero_occasion(index, beam=index) for index in range(255)])
+        fields = [header_fields(h) for h in headers(model)]
+        self.assertEqual([(f["short"], f["searched"], f["occasions"]) for f in fields], [(0, 255, 0)])
+        self.assertEqual(entry_fields(words_of(model)[1]), (0, 0, 0, 0))
+
+    def test_sweep_number_wraps(self):
+        model = ready_model()
+        empty = gc.cut_short(zero_occasion(0), 1)
+        numbers = []
+        for _ in range(pm.MASK16 + 3):
+            feed(model, [empty])
+            numbers.append(header_fields(model.output[0][1])["number"])
+            model.output.clear()
+        # a list diff of this length would take minutes to print
+        wanted = list(range(pm.MASK16 + 1)) + [0, 1]
+        wrong = [(k, numbers[k]) for k in range(len(wanted)) if numbers[k] != wanted[k]]
+        self.assertEqual(wrong[:3], [])
+
     def test_drop_counts_saturate(self):
         model = ready_model()
         feed(model, [gc.framed([gc.header(0x40)])] * 260)
         feed(model, [zero_occasion(0)])
         self.assertEqual(header_fields(headers(model)[0])["packets"], 255)
+
+
+class Repeats(unittest.TestCase):
+    def test_folded_passes_unroll_to_the_model(self):
+        empty = gc.cut_short(zero_occasion(0), 1)
+        run = gc.Run("fold", 1)
+        run.start()
+        for packet in (gc.roots_packet(1), gc.zone_packet([(0, 0, 0, 0)]), gc.threshold_packet(0, 0)):
+            run.send(packet)
+        run.model.sweep_number = pm.MASK16 - 2
+        run.repeat(empty, 5)
+        reference = ready_model()
+        reference.sweep_number = pm.MASK16 - 2
+        feed(reference, [empty] * 5)
+
+        first, _, times, number = run.folds[0]
+        template = run.model.output[first:]
+        unrolled = [item for step in range(times) for item in gc.advanced(template, step)]
+        self.assertEqual(unrolled, reference.output)
+        self.assertEqual([header_fields(h)["number"] for h in headers(reference)],
+                         [65533, 65534, 65535, 0, 1])
+        self.assertEqual(run.received(), 1 + 5 * pm.REPORT_BEATS)
+
+    def test_repeat_needs_one_sweep_per_pass(self):
+        run = gc.Run("fold", 1)
+        run.start()
+        with self.assertRaises(ValueError):
+            run.repeat(gc.threshold_packet(1, 0), 3)
 
 
 class Reset(unittest.TestCase):

@@ -223,7 +223,7 @@ module prach_gate_tb;
 
     // idle once the stimulus has ended and every expected word is in,
     // because every case ends with each accepted occasion in a reported sweep
-    tail = u_bench.ending && u_bench.expected[u_bench.rx][71:68] == 4'hF;
+    tail = u_bench.ending && u_bench.expected[u_bench.expect_at][71:68] == 4'hF;
     idle_from = last_input;
     if (last_report > idle_from) idle_from = last_report;
     if (edge_m > idle_from) idle_from = edge_m;

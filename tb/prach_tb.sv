@@ -21,6 +21,8 @@ module prach_tb;
   localparam logic [3:0] KIND_SOURCE = 4'h5;
   localparam logic [3:0] KIND_CONFIG = 4'h6;
   localparam logic [3:0] KIND_HOLD = 4'h7;
+  localparam logic [3:0] KIND_REPEAT = 4'h8;
+  localparam logic [3:0] KIND_REPLAY = 4'h9;
   localparam logic [3:0] KIND_END = 4'hF;
 
   localparam logic [1:0] RESET_QUIET = 2'd0;
@@ -35,6 +37,7 @@ module prach_tb;
   // expected record kinds
   localparam logic [3:0] EXPECT_WORD = 4'h0;
   localparam logic [3:0] EXPECT_RESET = 4'h1;
+  localparam logic [3:0] EXPECT_REPEAT = 4'h2;
   localparam logic [3:0] EXPECT_END = 4'hF;
 
   localparam logic [31:0] NO_STOP = 32'hFFFF_FFFF;
@@ -98,14 +101,6 @@ module prach_tb;
     return random_state;
   endfunction
 
-  function automatic int report_ordinal(int position);
-    int count = 0;
-    for (int index = 0; index < position; index++) begin
-      if (expected[index][71:68] == EXPECT_WORD && expected[index][64]) count++;
-    end
-    return count;
-  endfunction
-
   function automatic void fail(string message);
     errors++;
     if (errors <= PRINT_LIMIT) $display("error: cycle %0d: %s", cycle, message);
@@ -144,10 +139,55 @@ module prach_tb;
   longint hold_until = -1;
   int prompt_wait = 0;
 
+  // expected words: rx counts the words and reset markers passed, with repeat
+  // blocks unrolled, and expect_at is the position in expected.hex
+  int expect_at = 0;
+  int expect_first = 0;
+  int expect_end = -1;
+  int expect_left = 0;
+  int expect_pass = 0;
+  int reports_passed = 0;
+
+  // a repeat record expects the next lines again on every pass, each header one sweep number higher
+  function automatic logic [71:0] expect_entry();
+    logic [71:0] entry;
+    if (expected[expect_at][71:68] == EXPECT_REPEAT) begin
+      expect_first = expect_at + 1;
+      expect_end = expect_first + int'(expected[expect_at][31:0]);
+      expect_left = int'(expected[expect_at][63:32]) - 1;
+      expect_pass = 0;
+      expect_at = expect_first;
+    end
+    entry = expected[expect_at];
+    if (entry[71:68] == EXPECT_WORD && entry[63]) entry[47:32] = entry[47:32] + 16'(expect_pass);
+    return entry;
+  endfunction
+
+  function automatic void expect_step();
+    logic [71:0] entry;
+    entry = expect_entry();
+    if (entry[71:68] == EXPECT_WORD && entry[64]) reports_passed++;
+    rx++;
+    expect_at++;
+    if (expect_at == expect_end && expect_left > 0) begin
+      expect_left--;
+      expect_pass++;
+      expect_at = expect_first;
+    end else if (expect_at == expect_end) begin
+      expect_pass = 0;
+    end
+  endfunction
+
+  function automatic logic [3:0] expect_kind();
+    logic [71:0] entry;
+    entry = expect_entry();
+    return entry[71:68];
+  endfunction
+
   function automatic void jump_past_reset();
-    while (expected[rx][71:68] == EXPECT_WORD) rx++;
-    if (expected[rx][71:68] == EXPECT_RESET) begin
-      rx++;
+    while (expect_kind() == EXPECT_WORD) expect_step();
+    if (expect_kind() == EXPECT_RESET) begin
+      expect_step();
     end else begin
       fail("reset with no reset marker left in the expected words");
     end
@@ -163,16 +203,16 @@ module prach_tb;
     if (m_axis_tlast != (beat == REPORT_BEATS)) fail($sformatf("m_axis_tlast %0b on report beat %0d", m_axis_tlast, beat));
     if (m_axis_tlast || beat == REPORT_BEATS) report_beat = 0;
 
-    entry = expected[rx];
+    entry = expect_entry();
     if (entry[71:68] != EXPECT_WORD) begin
       fail($sformatf("extra report beat %016h last %0b", m_axis_tdata, m_axis_tlast));
       return;
     end
     if (entry[64:0] != {m_axis_tlast, m_axis_tdata}) begin
       fail($sformatf("case report %0d beat %0d: expected %016h last %0b, got %016h last %0b",
-                     report_ordinal(rx), beat, entry[63:0], entry[64], m_axis_tdata, m_axis_tlast));
+                     reports_passed, beat, entry[63:0], entry[64], m_axis_tdata, m_axis_tlast));
     end
-    rx++;
+    expect_step();
   endfunction
 
   initial begin : monitor
@@ -298,9 +338,27 @@ module prach_tb;
   int reset_word = 0;
   bit ending = 1'b0;
   int tail = 0;
+  int repeat_first = 0;
+  int repeat_end = -1;
+  int repeat_left = 0;
+  int replay_end = -1;
+  int replay_return = 0;
 
   function automatic logic [3:0] kind_at(int position);
     return stimulus[position][135:132];
+  endfunction
+
+  // next record, back to the start of a repeat block or out of a replayed range
+  function automatic void next_record();
+    pc++;
+    if (pc == replay_end) begin
+      replay_end = -1;
+      pc = replay_return;
+    end
+    if (pc == repeat_end && repeat_left > 0) begin
+      repeat_left--;
+      pc = repeat_first;
+    end
   endfunction
 
   function automatic void present();
@@ -322,12 +380,21 @@ module prach_tb;
     present_hold = 1'b0;
   endfunction
 
-  // settings records take no time
+  // settings, repeat and replay records take no time
   function automatic void take_settings();
     logic [127:0] payload;
-    while (kind_at(pc) == KIND_READY || kind_at(pc) == KIND_SOURCE || kind_at(pc) == KIND_HOLD) begin
+    while (kind_at(pc) == KIND_READY || kind_at(pc) == KIND_SOURCE || kind_at(pc) == KIND_HOLD
+           || kind_at(pc) == KIND_REPEAT || kind_at(pc) == KIND_REPLAY) begin
       payload = stimulus[pc][127:0];
-      if (kind_at(pc) == KIND_HOLD) begin
+      if (kind_at(pc) == KIND_REPEAT) begin
+        repeat_first = pc + 1;
+        repeat_end = repeat_first + int'(payload[31:0]);
+        repeat_left = int'(payload[63:32]) - 1;
+      end else if (kind_at(pc) == KIND_REPLAY) begin
+        replay_return = pc + 1;
+        replay_end = int'(payload[31:0]) + int'(payload[63:32]);
+        pc = int'(payload[31:0]) - 1;
+      end else if (kind_at(pc) == KIND_HOLD) begin
         hold_window = longint'(payload[31:0]);
         hold_next = 1'b1;
       end else if (kind_at(pc) == KIND_READY) begin
@@ -341,7 +408,7 @@ module prach_tb;
         source_chance = int'(payload[7:0]);
         source_longest = int'(payload[23:8]);
       end
-      pc++;
+      next_record();
     end
   endfunction
 
@@ -388,7 +455,7 @@ module prach_tb;
     reset_armed = 1'b0;
     reset_counting = 1'b0;
     if (reset_anchor != ANCHOR_INPUT) begin
-      pc++;
+      next_record();
       entered = 1'b0;
       take_settings();
       if (kind_at(pc) != KIND_BEAT) fail("reset record not followed by a beat");
@@ -455,13 +522,13 @@ module prach_tb;
             driver_idle = 1'b1;
             return;
           end
-          pc++;
+          next_record();
           entered = 1'b0;
         end
         KIND_WAIT: begin
           withdraw();
           if (rx < int'(payload[31:0])) return;
-          pc++;
+          next_record();
         end
         KIND_RESET: begin
           if (!reset_armed) begin
@@ -474,7 +541,7 @@ module prach_tb;
             reset_counting = 1'b0;
           end
           if (reset_anchor == ANCHOR_INPUT) begin
-            pc++;
+            next_record();
             entered = 1'b0;
           end else begin
             if (reset_anchor == ANCHOR_NONE) begin_reset();
@@ -525,7 +592,7 @@ module prach_tb;
       driver_idle = 1'b0;
       if (presenting && s_accepted) begin
         presenting = 1'b0;
-        pc++;
+        next_record();
         entered = 1'b0;
         if (!in_reset) withdraw();
       end
@@ -538,7 +605,7 @@ module prach_tb;
         ready_enabled = 1'b1;
         ready_low = 0;
         ready_stop = NO_STOP;
-        if (expected[rx][71:68] == EXPECT_END) begin
+        if (expect_kind() == EXPECT_END) begin
           driver_idle = 1'b1;
           tail++;
         end

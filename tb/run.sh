@@ -2,6 +2,7 @@
 # Builds prach_tb and prach_gate_tb with Verilator into build/tb/ and runs every case on both, or the named ones.
 #   tb/run.sh                       all runs
 #   tb/run.sh reset stalls          runs whose plusargs mention these cases
+#   tb/run.sh long                  the long run, which the first form leaves out
 #   tb/run.sh --out DIR [CASE...]   the same, built and logged in DIR
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -23,6 +24,9 @@ runs=(
   "+test=stalls"
   "+test=stalls +seed=2"
 )
+
+# the long run takes about 6.8 million cycles, so it goes only by name
+[[ $# -gt 0 ]] && runs+=("+test=long")
 
 mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

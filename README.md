@@ -27,7 +27,7 @@ The design is **signed off**. `make signoff` from a clean checkout of commit 4e5
 | DRC, LVS, routing | no rule beyond a stock block's; clean | 0 markers, clean, 0 router violations | r08 |
 | power | on the workload | 65.5 mW at TT with the macros taken as always accessed (SRAM views typical only, an estimate) | r08 |
 
-Closed: specification and interface, design review, reference model, RTL at full size, testbench (nine runs, all passing on RTL and both netlists), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, the power grid and static IR drop, timing in both modes at every corner, DRC, LVS, slew, the hand-off views with their own check (`make views`), the sign-off record, and the CI checks.
+Closed: specification and interface, design review, reference model, RTL at full size, testbench (nine runs, all passing on RTL and both netlists, and a long run on RTL for the sweep number's wrap and a sweep of 255 searched occasions), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, the power grid and static IR drop, timing in both modes at every corner, DRC, LVS, slew, the hand-off views with their own check (`make views`), the sign-off record, and the CI checks.
 
 Open, and known limits of what was checked:
 
@@ -48,8 +48,9 @@ The tools the project needs are installed on the build machine: OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's own checks, each with the fault that must fail it |
+| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutants checks, the long run with its faults, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's own checks, each with the fault that must fail it |
 | `make bench` | the testbench on the RTL |
+| `make bench-long`, `make bench-long-fault` | the long run (a sweep of 255 searched occasions and 65,538 reports, past the sweep number's wrap), which the sign-off command's runs leave out, and its two planted RTL faults that must fail it |
 | `make cases` | rebuilds the bench's cases from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, into `build/flow` |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, then `make check-views`, which holds them to the block |

@@ -49,7 +49,8 @@
       "+test=sweeps",
       "+test=reset",
       "+test=stalls",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

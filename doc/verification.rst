@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench, ``prach_tb``, against a reference model written from the Interface document. The model (``model/prach_model.py``) computes the expected report words of a stream of packets, idle gaps and resets, and ``model/gen_cases.py`` writes each run's stimulus and expected words into ``tests/cases/<run>/``. The generator is seeded, so the committed files are rebuilt bit for bit by ``python3 model/gen_cases.py``. The model's own checks (hand-computed lane values, tie rules by brute force, framing, sweeps, the sweep number's wrap and reset on small streams) run with ``python3 -m unittest discover model``.
+The block is verified at its ports by one self-checking testbench, ``prach_tb``, against a reference model written from the Interface document. The model (``model/prach_model.py``) computes the expected report words of a stream of packets, idle gaps and resets, and ``model/gen_cases.py`` writes each run's stimulus and expected words into ``tests/cases/<run>/``. The generator is seeded, so the committed files are rebuilt bit for bit by ``python3 model/gen_cases.py``. The model's own checks (hand-computed lane values, tie rules by brute force, framing, sweeps, the sweep number's wrap, reset, and the idle markers and search bounds that the generator places in small streams) run with ``python3 -m unittest discover model``.
 
 The bench drives the input stream from the case file, compares every report word and ``tlast`` with the expected words, and ends with ``BENCH PASS`` only when everything matched and every expected report arrived. Every run has a watchdog on the total cycle budget and on 100,000 cycles without a transfer. A second bench, ``prach_gate_tb``, runs the same cases and watches the clock gates inside the design (see Clock gates).
 
@@ -33,12 +33,14 @@ Runs
      - random gaps on the input stream and random ``m_axis_tready``, long stalls during drains, occasions queued behind busy sides
    * - ``+test=stalls +seed=2``
      - the same case with another backpressure pattern
+   * - ``+test=idle``
+     - idle stretches of 400 cycles after the null packet of each reset, after roots, threshold and sweep length packets, after a bad and a good zone table, after a searched sweep of one two-root occasion, and after occasions discarded for an early or a missing ``tlast`` and for an unknown type; a sweep of four four-root occasions whose first beats are 21,900 cycles apart, open after the first, second and third; a one-root sweep open after one and two occasions; a three-root report held whole by ``m_axis_tready`` low and then at its eleventh word
    * - ``+test=long``
      - a sweep of 255 one-root occasions, all searched, whose entries come from occasions 0, 1, 128 and 254, then 65,534 sweeps of one discarded occasion (a header alone with ``tlast``, index 0, sweep length 1) around full reports at sweep numbers 32,768, 0 and 1, for 65,538 reports after one reset
 
 The long run takes about 6.8 million cycles (13 s of simulation), most of them in the 65,534 reports of empty sweeps at 86 cycles each. The sign-off command repeats its bench runs in the gate-level simulations and for every mutant, so the long run is left out of its runs. ``make bench-long`` builds ``prach_tb`` on its own and runs it, and passes only on a last line of ``BENCH PASS``. ``make test-function`` runs it, with the planted faults below, and ``tb/run.sh long`` runs it on both benches.
 
-``make bench-long-fault`` applies each patch below to a copy of the RTL and expects the long run to fail with the line shown. The nine other runs pass on both copies.
+``make bench-long-fault`` applies each patch below to a copy of the RTL and expects the long run to fail with the line shown. The ten other runs pass on both copies.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +64,7 @@ Assertions in the RTL check that no beat is taken while the ingress is in reset,
 Clock gates
 -----------
 
-The gate bench, ``prach_gate_tb``, holds ``prach_tb`` and runs the same nine cases, and in every run it compares each clock-gate enable with the table in the Specification (Clocking and reset, Clock gates). The sign-off rules keep ``prach_tb`` itself at the ports, so the gate bench binds a probe into every kit clock gate (``ICGx1_ASAP7_75t_L``) and names the gate from the probe's path. The same probe works in the RTL and in the flattened netlist that the mutant runs use. ``tb/run.sh`` runs both benches and prints the gate bench's runs as ``gates:test=...``, and the sign-off command counts the gate bench for coverage and mutants.
+The gate bench, ``prach_gate_tb``, holds ``prach_tb`` and runs the same cases, and in every run it compares each clock-gate enable with the table in the Specification (Clocking and reset, Clock gates). The sign-off rules keep ``prach_tb`` itself at the ports, so the gate bench binds a probe into every kit clock gate (``ICGx1_ASAP7_75t_L``) and names the gate from the probe's path. The probe takes ``ENA`` or ``SE``, as the gate's latch does, so a stray term on the test enable opens the gate for the bench as well. The same probe works in the RTL and in the flattened netlist that the mutant runs use. ``tb/run.sh`` runs both benches and prints the gate bench's runs as ``gates:test=...``, and the sign-off command counts the gate bench for coverage and mutants.
 
 The gate bench checks the following in every run, and reports a failed rule once, on the bench's ``error:`` line:
 
@@ -70,7 +72,94 @@ The gate bench checks the following in every run, and reports a failed rule once
 - The root channel, noise, lane and reduction gates are open at every edge from n + 2 to m + 1 of each reset, and the write and held-word gates closed from n + 3 to m + 2.
 - Outside reset, the lane gates and the reduction gate are open in the same cycles, and the noise gate is never open together with them.
 - At every report header, for each occasion that the reports since the last reset counted as searched, the noise gate has opened once for at least 256 cycles and the lane gates once for at least 256 x 64 / LANES cycles, the held-word gate and the root 0 channel gate have been open for at least 512 cycles, and the write gate for at least 256. At the end of the run the counts of noise passes and sweeps equal the occasions searched.
-- Once the stimulus has ended and every expected report word has arrived, every gate is closed from the fourth edge after the latest input beat, report word or edge m of a reset. Every case ends with each accepted occasion in a reported sweep, so the block is idle there, and each run checks about 997 cycles of this stretch.
+- Once the stimulus has ended and every expected report word has arrived, every gate is closed from the fourth edge after the latest input beat, report word or edge m of a reset. Every case ends with each accepted occasion in a reported sweep, so the block is idle there.
+- Inside a run, the same holds after each idle marker of the case, from the arrival of every expected word up to the marker until the next input beat or reset. A marker with a search bound also waits until that many cycles have passed since the input beat before it. A run with such markers fails if none of its cycles was checked past a bound.
+
+The generator places an idle marker after every packet at which the model holds no work. No packet is open there (a discard after a reset or a missing ``tlast`` has ended), and every occasion accepted since the last reset belongs to a sweep that has ended, so its report is among the expected words so far. A zone table packet is complete at that point, so none waits. A sweep that is open with only discarded occasions counts as idle. The marker is a stimulus record that takes no time. ``prach_tb`` skips it like a settings record and keeps its count of expected words and reset markers (``rx``) for the gate bench, which then waits for ``rx`` to reach it. Markers never fall inside a repeat block, and the long run has 13 of them, none inside its repeated passes. The beats, gaps and waits of every case are the same as without markers, and so are the cycle figures.
+
+The idle run also marks two states in which the block still has work by the rules above, but can be known to have finished it after a time: a sweep that is open after searched occasions, and a report that waits for ``m_axis_tready``. Its markers there carry a search bound, the number of cycles after the last input beat by which every search accepted so far has ended and every gate is closed. A beat taken at edge a is in its SRAM by edge a + 3. The search of an occasion of r roots then ends within r x (256 + 256 x 64 / 4) + 384 cycles, which is the Specification's bound of 1,024 + 65,536 / 4 + 384 = 17,792 cycles (Architecture, Schedule and throughput) with the noise pass and sweep taken per root and the 384 cycles for handover, pipeline flush, thresholds and the last table update kept whole. Every gate is closed more than three cycles after the search ends (Clocking and reset). The bound of one occasion is therefore 17,798 cycles for four roots, 13,446 for three and 4,742 for one. Four lanes are the fewest that the block is built with, and more lanes only shorten the sweep. Searches queue, so the generator adds the bound of each new search to what is left of the earlier ones, and takes one cycle off for every later beat and the length of every gap. A wait for every report word ends all searches when no sweep with a searched occasion is open.
+
+A report drain with ``m_axis_tready`` high runs under the next noise pass (Interface, Throughput), but a held drain stops the next search's zone search (Interface, Shared resources and order). The generator therefore refuses a bounded marker under random backpressure and one with a search behind a held report. The marker of a held report carries the count of words that pass before ``m_axis_tready`` falls, so the gate bench does not wait for the held words. In the idle run the gates were last open 17,442 cycles after the last beat of each four-root occasion and 4,386 cycles after each one-root occasion, 356 cycles inside the bound. The gate bench passes with every bound lowered by 356 cycles and fails with it lowered by 357.
+
+The other cases send their packets back to back and go on one cycle after a wait for reports ends, so most marked stretches end before their fourth edge. The checked idle cycles of each run are given below. Inside the nine older runs they come from random gaps of the source between packets, five in the reset run and one in the second stalls run. The idle run takes 131,943 cycles, and 14,007 of its checked cycles lie past a search bound: 3,077 in each of three open four-root stretches, 1,494 in each of two open one-root stretches and 1,788 with the three-root report held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Idle markers
+     - Of them with a search bound
+     - Idle cycles checked inside the run
+     - Of them past a search bound
+     - Idle cycles checked at its end
+   * - ``gates:test=workload``
+     - 14
+     - 0
+     - 0
+     - 0
+     - 997
+   * - ``gates:test=extremes``
+     - 32
+     - 0
+     - 0
+     - 0
+     - 997
+   * - ``gates:test=ties``
+     - 12
+     - 0
+     - 0
+     - 0
+     - 997
+   * - ``gates:test=zones``
+     - 30
+     - 0
+     - 0
+     - 0
+     - 997
+   * - ``gates:test=errors``
+     - 663
+     - 0
+     - 0
+     - 0
+     - 997
+   * - ``gates:test=sweeps``
+     - 37
+     - 0
+     - 0
+     - 0
+     - 998
+   * - ``gates:test=reset``
+     - 128
+     - 0
+     - 31
+     - 0
+     - 998
+   * - ``gates:test=stalls``
+     - 31
+     - 0
+     - 0
+     - 0
+     - 998
+   * - ``gates:test=stalls +seed=2``
+     - 31
+     - 0
+     - 6
+     - 0
+     - 998
+   * - ``gates:test=idle``
+     - 26
+     - 6
+     - 20,756
+     - 14,007
+     - 1001
+   * - ``gates:test=long``
+     - 13
+     - 0
+     - 0
+     - 0
+     - 997
+
+The closing line of each gate bench run gives the counts, for example ``gates: 12 clock gates with 4 lanes, 20756 idle cycles checked inside the run (14007 past a search bound) and 1001 at its end, 1 occasions searched since the last reset`` in the idle run. The mutant runs of the sign-off command, on the flattened netlist, check the same counts.
 
 Each rule was seen to fail once on a copy of the RTL with one edit, with the lines below.
 
@@ -110,6 +199,35 @@ Each rule was seen to fail once on a copy of the RTL with one edit, with the lin
    * - the idle margin raised to 5,000 cycles in the gate bench
      - ``gates:test=ties``
      - ``no idle cycle was checked for closed clock gates``
+   * - reset value of ``noise_enable`` set to 1 in ``prach_sequencer``, so the noise gate stays open from each reset until the first search
+     - ``gates:test=reset``, ``gates:test=stalls +seed=2`` and ``gates:test=idle``
+     - ``error: cycle 45435: clock gate open 4 cycles into an idle stretch inside the run (rx 461), open: noise``, ``error: cycle 61: clock gate open 4 cycles into an idle stretch inside the run (rx 1), open: noise`` and ``error: cycle 13: clock gate open 4 cycles into an idle stretch inside the run (rx 1), open: noise``, each followed by ``BENCH FAIL: 1 errors``
+   * - write gate also open while the open sweep has a searched occasion, ``.enable(write_fire || (record_searched != 8'd0))`` in ``prach_ingress``
+     - ``gates:test=idle``
+     - ``error: cycle 34317: clock gate open 17799 cycles after the last input beat, past the search bound of 17798 (rx 196), open: write``, then ``BENCH FAIL: 1 errors``
+   * - write gate also open while a sweep is open, ``.enable(write_fire || sweep_open)`` in ``prach_ingress``
+     - ``gates:test=idle``
+     - ``error: cycle 13695: clock gate open 4 cycles into an idle stretch inside the run (rx 131), open: write`` in the sweep left open by discards, then the line of the edit above and ``BENCH FAIL: 2 errors``
+   * - lane and reduction gates also open while a report drains with no search left, ``lane_gate_enable = lane_enable || !datapath_rst_n || (drain_busy && search_idle)`` in ``prach``
+     - ``gates:test=idle``
+     - ``error: cycle 129069: clock gate open 13447 cycles after the last input beat, past the search bound of 13446 (rx 327), open: lanes reduction``, then ``BENCH FAIL: 1 errors``
+   * - test enable of the correlation buffer's gates also high while a report drains, ``.scan_en(scan_en || drain_busy)`` on ``u_bank`` in ``prach``
+     - ``gates:test=idle``
+     - ``error: cycle 129069: clock gate open 13447 cycles after the last input beat, past the search bound of 13446 (rx 327), open: channel 0 channel 1 channel 2 channel 3 held``, then ``BENCH FAIL: 1 errors``
+   * - test enable of the lane gate tied to 1 in ``prach_lane``
+     - every run
+     - ``error: cycle 8: lane gates and reduction gate differ, open: lanes``, then ``clock gate open 4 cycles into an idle stretch, open: lanes`` (cycle 35912 in ``gates:test=ties``)
+   * - every search bound raised by 100,000 cycles in the gate bench
+     - ``gates:test=idle``
+     - ``no idle cycle was checked past a search bound``
+   * - every search bound cut to one cycle in the gate bench
+     - ``gates:test=idle``
+     - ``error: cycle 16522: clock gate open 4 cycles after the last input beat, past the search bound of 1 (rx 196), open: channel 0 noise``
+   * - every search bound lowered by 357 cycles in the gate bench
+     - ``gates:test=idle``
+     - ``error: cycle 33960: clock gate open 17442 cycles after the last input beat, past the search bound of 17441 (rx 196), open: lanes reduction``
+
+With only the idle rule at the end of each run, the gate bench passes the nine older runs with the reset value of ``noise_enable`` set to 1, because every run searches at least one occasion after its last reset and the noise gate is closed again at the end. The ports show nothing either, and ``prach_tb`` passes all nine runs with it. The nine older runs pass both benches with each of the two write gate edits, the lane and reduction gate edit and the test-enable edit on ``u_bank``, and ``prach_tb`` passes the idle run with them too. The two test-enable edits show only because the probe reads ``SE`` as well. With a probe on ``ENA`` alone the gate bench passed all ten runs with the lane gate's test enable tied to 1.
 
 The margin of three cycles was checked on a stimulus whose last beat is a written data beat of a discarded occasion, with nothing searched or reported after it. It passes at three, and with a margin of two it prints ``clock gate open 3 cycles into an idle stretch, open: channel 0``.
 
@@ -118,7 +236,7 @@ The datapath units also have unit testbenches in ``tests/unit/`` that compare ea
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the runs of both benches and draws mutants from the RTL. The sign-off of r08 gave 99.5% of lines and 99.3% of branches, with only the unreachable ``default`` arms of two state machines missed, and caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The gate bench caught the noise unit's clock-gate enable stuck at 1 (the reset term of ``noise_gate_enable`` in ``prach``), which no port shows, in its first run (``prach_gate_tb.test=ties``). At a release only ``prach_tb`` counts, and it alone catches 29 of 30 and 19 of 20. One mutant survives, and it cannot be seen at the ports:
+The sign-off command measures line and branch coverage over the runs of both benches and draws mutants from the RTL. The sign-off of r08 gave 99.5% of lines and 99.3% of branches, with only the unreachable ``default`` arms of two state machines missed, and caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The gate bench caught the noise unit's clock-gate enable stuck at 1 (the reset term of ``noise_gate_enable`` in ``prach``), which no port shows, in its first run (``prach_gate_tb.test=ties``). At a release only ``prach_tb`` counts, and it alone catches 29 of 30 and 19 of 20. With the idle run added, the coverage and mutant checks gave the same figures (764 of 768 lines, 291 of 293 branches, 30 of 30 and 19 of 20 mutants, 29 of 30 by ``prach_tb`` alone). One mutant survives, and it cannot be seen at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -131,4 +249,4 @@ The sign-off command measures line and branch coverage over the runs of both ben
 Not covered
 -----------
 
-The gate bench knows the block to be idle only after the end of each case's stimulus, so idle stretches inside a run are not checked, and the gate bench is not part of the sign-off's gate-level simulation of the synthesized and final netlists. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.
+Only the idle run has bounded markers, so an open sweep is checked in five stretches (four roots after one, two and three occasions, one root after one and two) and a held report in one, with three roots and nothing queued behind it. Open sweeps of two and three roots, a report held behind a search, which may keep the noise gate open while it waits (Specification, Clock gates), and idle stretches under random backpressure are not checked. A bound is 356 cycles longer than the searches take, so a gate that stays open less than that after a search in an open sweep goes unseen. The idle rules pause for three cycles after every report word, so a gate opened only while words flow with ``m_axis_tready`` high goes unseen too. The gate bench is not part of the sign-off's gate-level simulation of the synthesized and final netlists. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.

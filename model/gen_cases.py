@@ -27,6 +27,7 @@ OP_CONFIG = 0x60
 OP_HOLD = 0x70
 OP_REPEAT = 0x80
 OP_REPLAY = 0x90
+OP_IDLE = 0xA0
 OP_END = 0xF0
 
 # where the next beat sits during a reset: off the bus until core_rst_n rises,
@@ -53,6 +54,22 @@ EXPECT_END = 0xF
 STIMULUS_DEPTH = 65536
 EXPECT_DEPTH = 16384
 NO_STOP = 0xFFFFFFFF
+
+# search bound at four lanes, the fewest the block is built with: a beat taken
+# at edge a is in its SRAM by a + 3, a search of r roots ends within
+# r x (256 + 256 x 64 / 4) + 384 cycles of that, and every clock gate is closed
+# more than three cycles after the search ends
+WRITE_CYCLES = 3
+GATE_CYCLES = 3
+SEARCH_SPARE = 384
+LANES_FEWEST = 4
+
+# first beats of consecutive occasions of one beam sweep, shortest PRACH format
+OCCASION_SPACING = 21900
+
+
+def search_bound(roots):
+    return roots * (pm.DELAYS + pm.DELAYS * pm.WEIGHTS // LANES_FEWEST) + SEARCH_SPARE
 
 
 def advanced(words, step):
@@ -237,6 +254,14 @@ class Run:
         self.drain = 0
         self.folded = 0
         self.folds = []
+        self.folding = False
+
+        # bounded runs also mark open sweeps and held reports, see mark_idle
+        self.bounded = False
+        self.work = 0
+        self.stop = 0
+        self.ready_random = False
+        self.search_words = []
 
     def label(self, text):
         self.model.label = text
@@ -258,9 +283,50 @@ class Run:
             if prompt:
                 opcode |= OP_PROMPT
             self.record(opcode, data)
-            self.model.beat(data, last)
-            self.beats += 1
+            self.feed(data, last)
+            self.mark_idle()
         return first
+
+    def feed(self, data, last):
+        """One beat into the model.  `work` bounds the cycles from this beat
+        until every search accepted so far has ended, and beats are at least
+        one cycle apart."""
+        words = self.received()
+        searches = len(self.model.searches)
+        self.model.beat(data, last)
+        self.beats += 1
+        self.work = max(self.work - 1, 0)
+        if len(self.model.searches) > searches:
+            roots = self.model.searches[-1]["roots"]
+            self.work = max(self.work, WRITE_CYCLES) + search_bound(roots)
+            self.search_words.append(words)
+
+    def mark_idle(self):
+        """Idle marker for the gate bench, which checks the clock gates from
+        the arrival of every word up to the marker until the next beat or
+        reset.  A plain marker stands where no packet is open and every
+        accepted occasion is in an ended sweep, so its report is among those
+        words.  A bounded run also marks open sweeps with searched occasions
+        and reports held by m_axis_tready, with the number of cycles after
+        the last beat from which the gates must be closed."""
+        model = self.model
+        if self.folding or model.resync or model.swallow or model.packet:
+            return
+        words = self.received()
+        if model.searched == 0 and (not self.bounded or words <= self.stop):
+            self.record(OP_IDLE, words)
+            return
+        if not self.bounded:
+            return
+
+        # a search behind a held report would wait for its drain, and random
+        # backpressure can stretch every drain
+        if self.ready_random:
+            raise ValueError(f"{self.name}: bounded markers need m_axis_tready high or stopped")
+        if any(before > self.stop for before in self.search_words):
+            raise ValueError(f"{self.name}: a search waits behind a held report")
+        delay = self.work + GATE_CYCLES if self.work else 0
+        self.record(OP_IDLE, min(words, self.stop) | (delay << 32))
 
     def replay(self, first, count):
         """Drives the plain beats of records first to first + count - 1 again."""
@@ -269,8 +335,8 @@ class Run:
             raise ValueError(f"{self.name}: a replay covers plain beats only")
         self.record(OP_REPLAY, (first + 1) | (count << 32))
         for opcode, data in beats:
-            self.model.beat(data, bool(opcode & OP_LAST))
-            self.beats += 1
+            self.feed(data, bool(opcode & OP_LAST))
+        self.mark_idle()
 
     def repeat(self, beats, times):
         """Sends `beats` `times` times through one repeat record.  Each pass
@@ -284,7 +350,9 @@ class Run:
         output_first = len(self.model.output)
         notes_first = len(self.model.notes)
         number = self.model.sweep_number
+        self.folding = True
         self.send(beats)
+        self.folding = False
         self.records[position] = (OP_REPEAT, (len(self.records) - position - 1) | (times << 32))
         template = self.model.output[output_first:]
         if len(template) != pm.REPORT_BEATS or len(self.model.notes) != notes_first + 1:
@@ -293,8 +361,7 @@ class Run:
 
         for step in range(1, times):
             for data, last in beats:
-                self.model.beat(data, last)
-                self.beats += 1
+                self.feed(data, last)
             if (self.model.output[output_first + pm.REPORT_BEATS:] != advanced(template, step)
                     or self.model.notes[-1].split(", ", 1)[1] != note):
                 raise ValueError(f"{self.name}: pass {step} of a repeat differs from the first")
@@ -303,15 +370,18 @@ class Run:
             self.folded += pm.REPORT_BEATS
         self.drain += pm.REPORT_BEATS * times
         self.folds.append((output_first, notes_first, times, number))
+        self.mark_idle()
 
     def gap(self, cycles):
         self.record(OP_GAP, cycles)
         self.idle += cycles
+        self.work = max(self.work - cycles, 0)
 
     def reset(self, cycles=4, mode=RESET_QUIET, anchor=ANCHOR_NONE, offset=0, word=0):
         self.record(OP_RESET, cycles | (mode << 8) | (anchor << 10) | (offset << 12) | (word << 32))
         self.model.reset()
         self.idle += cycles + 3 + offset
+        self.work = 0
 
     def hold(self, roots):
         """The next beat is a zone table header sent right behind an occasion
@@ -325,7 +395,12 @@ class Run:
         return len(self.model.output) + self.folded
 
     def wait_all(self):
+        """Every report so far has arrived once the wait ends, so with every
+        accepted occasion in an ended sweep no search is left either."""
         self.record(OP_WAIT, self.received())
+        model = self.model
+        if model.searched == 0 and not (model.resync or model.swallow or model.packet):
+            self.work = 0
 
     def wait_for(self, index):
         self.record(OP_WAIT, index)
@@ -333,6 +408,8 @@ class Run:
     def ready(self, high=0, low=0, stop=NO_STOP):
         """m_axis_tready in runs of 1..high cycles high and 1..low cycles low."""
         self.record(OP_READY, high | (low << 16) | (stop << 32))
+        self.stop = stop
+        self.ready_random = low > 0
 
     def source(self, chance=0, longest=0):
         """Before each beat, a gap of 1..longest cycles with probability chance/256."""
@@ -1171,6 +1248,104 @@ def run_stalls():
     return run
 
 
+def run_idle():
+    run = Run("idle", 1010)
+    rng = run.rng
+    run.bounded = True
+    run.ready()
+    run.start()
+    quiet = 400
+    run.gap(quiet)
+
+    zones = []
+    for root in range(4):
+        zones += random_zones(rng, root, 8, list(range(64)))
+    bad = zones[:3] + [(0, zones[3][2], zones[3][1], 7)] + zones[4:]
+
+    def profiles(roots):
+        return [planted_profile(rng, spans(zones, r), 1500, 2500, 9000) for r in range(roots)]
+
+    scale, shift = pick_threshold([profiles(4) for _ in range(2)], zones, share=0.5)
+
+    def occasion(index, roots):
+        return occasion_packet(rng.randint(0, 255), index, profiles(roots))
+
+    run.label("settings")
+    for packet in (roots_packet(2), threshold_packet(scale, shift), sweep_packet(1),
+                   zone_packet(bad), zone_packet(zones)):
+        run.send(packet)
+        run.gap(quiet)
+
+    run.label("two roots, sweep of one")
+    run.send(occasion(0, 2))
+    run.wait_all()
+    run.gap(quiet)
+
+    run.label("early tlast ends a sweep of one")
+    run.send(cut_short(occasion(0, 2), 100))
+    run.wait_all()
+    run.gap(quiet)
+    run.send(sweep_packet(4))
+    run.gap(quiet)
+    run.label("sweep left open by discards")
+    run.send(without_tlast(occasion(0, 2)))
+    run.send(null_packet())
+    run.gap(quiet)
+    run.send(retyped(occasion(1, 2), 0x41))
+    run.gap(quiet)
+
+    # the roots packet ends the sweep of discards
+    run.label("four roots, sweep of four, occasions at the format's spacing")
+    run.send(roots_packet(4))
+    run.wait_all()
+    run.gap(quiet)
+    for index in range(4):
+        run.send(occasion(index, 4))
+        if index < 3:
+            run.gap(OCCASION_SPACING - (1 + 4 * pm.DELAYS))
+    run.wait_all()
+    run.gap(quiet)
+
+    run.label("one root, sweep of three ended by a sweep length packet")
+    run.send(roots_packet(1))
+    run.gap(quiet)
+    run.send(sweep_packet(3))
+    run.gap(quiet)
+    for index in range(2):
+        run.send(occasion(index, 1))
+        run.gap(search_bound(1) + 1500)
+    run.send(sweep_packet(1))
+    run.wait_all()
+    run.gap(quiet)
+
+    run.label("reset while idle")
+    run.reset()
+    run.send(null_packet())
+    run.gap(quiet)
+
+    # the whole report waits, then ten words go and the eleventh waits
+    run.label("three roots, report held by m_axis_tready")
+    run.send(roots_packet(3))
+    run.send(zone_packet(zones))
+    run.send(threshold_packet(scale, shift))
+    held = run.received()
+    run.ready(stop=held)
+    run.send(occasion(0, 3))
+    run.gap(search_bound(3) + 1000)
+    run.ready(stop=held + 10)
+    run.wait_for(held + 10)
+    run.gap(quiet)
+    run.ready()
+    run.wait_all()
+    run.gap(quiet)
+    run.end()
+
+    for search in run.model.searches:
+        if not any(zone[7] for zone in search["zones"]):
+            raise ValueError(f"idle: occasion with beam {search['beam']} detects nothing")
+    return run
+
+
 def run_long():
     run = Run("long", 909)
     rng = run.rng
@@ -1236,7 +1411,7 @@ def run_long():
 
 
 RUNS = [run_workload, run_extremes, run_ties, run_zones, run_errors, run_sweeps,
-        run_reset, run_stalls, run_long]
+        run_reset, run_stalls, run_idle, run_long]
 
 
 def main():

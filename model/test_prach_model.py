@@ -333,6 +333,178 @@ class Repeats(unittest.TestCase):
             run.repeat(gc.threshold_packet(1, 0), 3)
 
 
+class IdleMarkers(unittest.TestCase):
+    @staticmethod
+    def marked(run):
+        """Count carried by a marker that closes the records so far, or None."""
+        opcode, payload = run.records[-1]
+        return payload if opcode == gc.OP_IDLE else None
+
+    def test_marked_only_where_the_block_has_no_work(self):
+        run = gc.Run("idle", 1)
+        run.start()
+        self.assertEqual(self.marked(run), 1)
+        run.send(gc.roots_packet(1))
+        run.send(gc.zone_packet([(0, 0, 0, 0)]))
+        run.send(gc.sweep_packet(2))
+        self.assertEqual(self.marked(run), 1)
+        self.assertEqual(sum(opcode == gc.OP_IDLE for opcode, _ in run.records), 4)
+
+        # open sweep with a searched occasion, then its end
+        run.send(zero_occasion(0))
+        self.assertIsNone(self.marked(run))
+        run.send(zero_occasion(1))
+        self.assertEqual(self.marked(run), 1 + pm.REPORT_BEATS)
+
+        # a packet without tlast swallows the next one
+        run.send(gc.without_tlast(gc.null_packet()))
+        self.assertIsNone(self.marked(run))
+        run.send(gc.threshold_packet(1, 0))
+        self.assertEqual(self.marked(run), 1 + pm.REPORT_BEATS)
+
+        # a reset cuts a packet, and the discard after it ends on the first tlast
+        run.send(zero_occasion(0)[:10])
+        self.assertIsNone(self.marked(run))
+        run.reset()
+        run.send(zero_occasion(0)[10:-1])
+        self.assertIsNone(self.marked(run))
+        run.send(zero_occasion(0)[-1:])
+        self.assertEqual(self.marked(run), 2 + pm.REPORT_BEATS)
+        run.send(gc.null_packet())
+        self.assertEqual(self.marked(run), 2 + pm.REPORT_BEATS)
+
+        # never inside a packet
+        for position, (opcode, _) in enumerate(run.records):
+            if opcode == gc.OP_IDLE:
+                self.assertEqual(run.records[position - 1][0], gc.OP_BEAT | gc.OP_LAST)
+
+    def test_open_sweep_with_only_discards_is_idle(self):
+        run = gc.Run("idle", 1)
+        run.start()
+        run.send(gc.sweep_packet(3))
+        run.send(gc.cut_short(zero_occasion(0), 5))
+        self.assertTrue(run.model.sweep_open)
+        self.assertEqual(self.marked(run), 1)
+
+    def test_no_marker_inside_a_repeat(self):
+        run = gc.Run("idle", 1)
+        run.start()
+        run.send(gc.roots_packet(1))
+        first = len(run.records)
+        run.repeat(gc.cut_short(zero_occasion(0), 1), 4)
+        length = run.records[first][1] & pm.MASK32
+        body = run.records[first + 1:first + 1 + length]
+        self.assertNotIn(gc.OP_IDLE, [opcode for opcode, _ in body])
+        self.assertEqual(run.records[first + 1 + length], (gc.OP_IDLE, 1 + 4 * pm.REPORT_BEATS))
+
+    def test_hold_stays_on_the_zone_header(self):
+        run = gc.Run("idle", 1)
+        run.start()
+        run.send(gc.roots_packet(1))
+        run.send(zero_occasion(0), anchor=True)
+        self.assertEqual(self.marked(run), 1 + pm.REPORT_BEATS)
+        run.hold(1)
+        run.send(gc.zone_packet([(0, 0, 0, 0)]))
+        position = [opcode for opcode, _ in run.records].index(gc.OP_HOLD)
+        self.assertEqual(run.records[position + 1][1] >> 120, pm.TYPE_ZONES)
+
+
+class BoundedMarkers(unittest.TestCase):
+    @staticmethod
+    def bounded_run():
+        run = gc.Run("idle", 1)
+        run.bounded = True
+        run.ready()
+        run.start()
+        run.send(gc.roots_packet(2))
+        run.send(gc.zone_packet([(0, 0, 0, 0)]))
+        return run
+
+    @staticmethod
+    def marker(run):
+        opcode, payload = run.records[-1]
+        if opcode != gc.OP_IDLE:
+            return None
+        return payload & pm.MASK32, payload >> 32
+
+    def test_search_bound(self):
+        self.assertEqual(gc.search_bound(4), 1024 + 65536 // 4 + 384)
+        self.assertEqual(gc.search_bound(1), 256 + 16384 // 4 + 384)
+
+    def test_open_sweep_marked_behind_its_searches(self):
+        run = self.bounded_run()
+        run.send(gc.sweep_packet(3))
+        run.send(zero_occasion(0, roots=2))
+        self.assertEqual(self.marker(run), (1, 3 + gc.search_bound(2) + 3))
+
+        # a second search queues behind the first, and a gap takes off its cycles
+        run.send(zero_occasion(1, roots=2))
+        self.assertEqual(self.marker(run), (1, 3 + 2 * gc.search_bound(2) - 513 + 3))
+        run.gap(1000)
+        run.send(gc.threshold_packet(1, 0))
+        self.assertEqual(self.marker(run), (1, 3 + 2 * gc.search_bound(2) - 513 - 1000 - 1 + 3))
+        run.gap(2 * gc.search_bound(2))
+        run.send(gc.threshold_packet(1, 0))
+        self.assertEqual(self.marker(run), (1, 0))
+
+        # the last occasion ends the sweep, and the plain marker waits for its report
+        run.send(zero_occasion(2, roots=2))
+        self.assertEqual(self.marker(run), (1 + pm.REPORT_BEATS, 0))
+
+    def test_wait_for_every_report_ends_the_searches(self):
+        run = self.bounded_run()
+        run.send(zero_occasion(0, roots=2))
+        run.wait_all()
+        run.send(gc.sweep_packet(2))
+        run.send(zero_occasion(0, roots=2))
+        self.assertEqual(self.marker(run), (1 + pm.REPORT_BEATS, 3 + gc.search_bound(2) + 3))
+
+    def test_held_report_marked_at_the_stop(self):
+        run = self.bounded_run()
+        held = run.received()
+        run.ready(stop=held)
+        run.send(zero_occasion(0, roots=2))
+        self.assertEqual(self.marker(run), (held, 3 + gc.search_bound(2) + 3))
+        run.ready(stop=held + 10)
+        run.send(gc.threshold_packet(1, 0))
+        self.assertEqual(self.marker(run), (held + 10, 3 + gc.search_bound(2) - 1 + 3))
+
+    def test_no_marker_with_a_search_behind_a_held_report(self):
+        run = self.bounded_run()
+        run.ready(stop=run.received())
+        run.send(zero_occasion(0, roots=2))
+        with self.assertRaises(ValueError):
+            run.send(zero_occasion(0, roots=2))
+
+    def test_no_bounded_marker_under_random_backpressure(self):
+        run = self.bounded_run()
+        run.send(gc.sweep_packet(2))
+        run.ready(high=10, low=10)
+        with self.assertRaises(ValueError):
+            run.send(zero_occasion(0, roots=2))
+
+    def test_plain_runs_keep_plain_markers(self):
+        run = gc.Run("idle", 1)
+        run.ready()
+        run.start()
+        run.send(gc.roots_packet(1))
+        run.send(gc.sweep_packet(2))
+        run.send(zero_occasion(0))
+        self.assertNotEqual(run.records[-1][0], gc.OP_IDLE)
+        run.ready(stop=0)
+        run.send(zero_occasion(1))
+        self.assertEqual(run.records[-1], (gc.OP_IDLE, 1 + pm.REPORT_BEATS))
+
+    def test_idle_run_has_checked_stretches(self):
+        run = gc.run_idle()
+        delays = [payload >> 32 for opcode, payload in run.records if opcode == gc.OP_IDLE]
+        self.assertEqual(sum(delay > 0 for delay in delays), 6)
+        for position, (opcode, payload) in enumerate(run.records):
+            if opcode == gc.OP_IDLE and payload >> 32:
+                following = run.records[position + 1]
+                self.assertEqual(following[0], gc.OP_GAP)
+                self.assertGreater(following[1], (payload >> 32) + 300)
+
 class Reset(unittest.TestCase):
     def test_reset_restarts_numbering_and_settings(self):
         model = ready_model()

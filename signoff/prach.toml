@@ -73,4 +73,4 @@ says = "covers paths of the running-best register"
 [[extra_bench]]
 top = "prach_gate_tb"
 files = ["tb/prach_tb.sv", "tb/prach_gate_probe.sv", "tb/prach_gate_tb.sv"]
-plusargs = ["+test=workload", "+test=extremes", "+test=ties", "+test=zones", "+test=errors", "+test=sweeps", "+test=reset", "+test=stalls", "+test=stalls +seed=2"]
+plusargs = ["+test=workload", "+test=extremes", "+test=ties", "+test=zones", "+test=errors", "+test=sweeps", "+test=reset", "+test=stalls", "+test=stalls +seed=2", "+test=idle"]

@@ -18,10 +18,11 @@ module prach_gate_tb;
   prach_tb u_bench ();
 
   // every kit clock gate reports its enable through a probe, because names
-  // inside the design differ between the RTL and a flattened netlist
+  // inside the design differ between the RTL and a flattened netlist. The
+  // latch takes the test enable as well, so the probe does too.
   bind ICGx1_ASAP7_75t_L prach_gate_probe u_gate_probe (
     .clk(CLK),
-    .enable(ENA)
+    .enable(ENA || SE)
   );
 
   bit [GATES-1:0] gate_enable = '0;
@@ -114,6 +115,8 @@ module prach_gate_tb;
     RULE_CHANNEL_WORK,
     RULE_WRITE_WORK,
     RULE_IDLE,
+    RULE_IDLE_INSIDE,
+    RULE_IDLE_BOUND,
     RULES
   } rule_t;
 
@@ -133,6 +136,18 @@ module prach_gate_tb;
   longint last_report = -1;
   longint idle_checked = 0;
 
+  // idle marker of the case file, held until the next input beat or reset.
+  // A marker with a search bound stands behind searches or a held report, and
+  // holds only from that many cycles after the last input beat.
+  int marks_seen = 0;
+  bit marked = 1'b0;
+  int marked_words = 0;
+  longint marked_delay = 0;
+  longint marked_from = 0;
+  int bound_marks = 0;
+  longint inside_checked = 0;
+  longint bound_checked = 0;
+
   // work seen since the last reset
   longint searched = 0;
   longint noise_passes = 0;
@@ -147,6 +162,8 @@ module prach_gate_tb;
     bit in_reset;
     bit report_header;
     bit tail;
+    bit marked_idle;
+    bit gates_open;
     longint idle_from;
 
     edge_count++;
@@ -186,7 +203,21 @@ module prach_gate_tb;
       if (write_gate || held_gate) complain(RULE_RESET_CLOSED, $sformatf("write or held-word gate open during reset, open:%s", open_gates()));
     end
 
-    if (u_bench.s_axis_tvalid && u_bench.s_axis_tready) last_input = edge_count;
+    // the driver passes a marker only after the beat before it was taken, so a beat taken now comes after it
+    if (u_bench.idle_marks != marks_seen) begin
+      marks_seen = u_bench.idle_marks;
+      marked = 1'b1;
+      marked_words = u_bench.idle_words;
+      marked_delay = longint'(u_bench.idle_delay);
+      marked_from = last_input;
+      if (marked_delay > 0) bound_marks++;
+    end
+    if (!u_bench.core_rst_n) marked = 1'b0;
+
+    if (u_bench.s_axis_tvalid && u_bench.s_axis_tready) begin
+      last_input = edge_count;
+      marked = 1'b0;
+    end
     report_header = 1'b0;
     if (u_bench.m_axis_tvalid && u_bench.m_axis_tready) begin
       last_report = edge_count;
@@ -222,24 +253,38 @@ module prach_gate_tb;
     end
 
     // idle once the stimulus has ended and every expected word is in,
-    // because every case ends with each accepted occasion in a reported sweep
+    // because every case ends with each accepted occasion in a reported sweep,
+    // and inside a run once every word up to a marker is in and its bound has passed
     tail = u_bench.ending && u_bench.expected[u_bench.expect_at][71:68] == 4'hF;
+    marked_idle = !tail && marked && u_bench.rx >= marked_words && edge_count > marked_from + marked_delay;
     idle_from = last_input;
     if (last_report > idle_from) idle_from = last_report;
     if (edge_m > idle_from) idle_from = edge_m;
+    gates_open = write_gate || (|channel_gate) || held_gate || noise_gate || !lanes_closed || reduce_gate;
     if (tail && !reset_low && edge_count > idle_from + IDLE_CYCLES) begin
       idle_checked++;
-      if (write_gate || (|channel_gate) || held_gate || noise_gate || !lanes_closed || reduce_gate) begin
-        complain(RULE_IDLE, $sformatf("clock gate open %0d cycles into an idle stretch, open:%s", edge_count - idle_from, open_gates()));
+      if (gates_open) complain(RULE_IDLE, $sformatf("clock gate open %0d cycles into an idle stretch, open:%s", edge_count - idle_from, open_gates()));
+    end
+    if (marked_idle && !reset_low && edge_count > idle_from + IDLE_CYCLES) begin
+      inside_checked++;
+      if (marked_delay > 0) bound_checked++;
+      if (gates_open && marked_delay > 0) begin
+        complain(RULE_IDLE_BOUND, $sformatf("clock gate open %0d cycles after the last input beat, past the search bound of %0d (rx %0d), open:%s",
+                                            edge_count - marked_from, marked_delay, marked_words, open_gates()));
+      end else if (gates_open) begin
+        complain(RULE_IDLE_INSIDE, $sformatf("clock gate open %0d cycles into an idle stretch inside the run (rx %0d), open:%s",
+                                             edge_count - idle_from, marked_words, open_gates()));
       end
     end
 
     // last edge before the bench's verdict
     if (tail && u_bench.tail == u_bench.TAIL_CYCLES) begin
       if (idle_checked == 0) u_bench.fail("no idle cycle was checked for closed clock gates");
+      if (bound_marks > 0 && bound_checked == 0) u_bench.fail("no idle cycle was checked past a search bound");
       if (noise_passes != searched) u_bench.fail($sformatf("the noise gate opened for %0d noise passes, %0d occasions were searched", noise_passes, searched));
       if (sweeps != searched) u_bench.fail($sformatf("the lane gates opened for %0d sweeps, %0d occasions were searched", sweeps, searched));
-      $display("gates: %0d clock gates with %0d lanes, %0d idle cycles checked, %0d occasions searched since the last reset", $countones(gate_found), lanes, idle_checked, searched);
+      $display("gates: %0d clock gates with %0d lanes, %0d idle cycles checked inside the run (%0d past a search bound) and %0d at its end, %0d occasions searched since the last reset",
+               $countones(gate_found), lanes, inside_checked, bound_checked, idle_checked, searched);
     end
   end
 

@@ -23,6 +23,7 @@ module prach_tb;
   localparam logic [3:0] KIND_HOLD = 4'h7;
   localparam logic [3:0] KIND_REPEAT = 4'h8;
   localparam logic [3:0] KIND_REPLAY = 4'h9;
+  localparam logic [3:0] KIND_IDLE = 4'hA;
   localparam logic [3:0] KIND_END = 4'hF;
 
   localparam logic [1:0] RESET_QUIET = 2'd0;
@@ -344,6 +345,13 @@ module prach_tb;
   int replay_end = -1;
   int replay_return = 0;
 
+  // an idle marker tells the gate bench that the block holds no work once rx
+  // reaches idle_words and idle_delay cycles have passed since the last beat,
+  // until the next beat or reset
+  int idle_marks = 0;
+  int idle_words = 0;
+  int idle_delay = 0;
+
   function automatic logic [3:0] kind_at(int position);
     return stimulus[position][135:132];
   endfunction
@@ -380,13 +388,17 @@ module prach_tb;
     present_hold = 1'b0;
   endfunction
 
-  // settings, repeat and replay records take no time
+  // settings, repeat, replay and idle records take no time
   function automatic void take_settings();
     logic [127:0] payload;
     while (kind_at(pc) == KIND_READY || kind_at(pc) == KIND_SOURCE || kind_at(pc) == KIND_HOLD
-           || kind_at(pc) == KIND_REPEAT || kind_at(pc) == KIND_REPLAY) begin
+           || kind_at(pc) == KIND_REPEAT || kind_at(pc) == KIND_REPLAY || kind_at(pc) == KIND_IDLE) begin
       payload = stimulus[pc][127:0];
-      if (kind_at(pc) == KIND_REPEAT) begin
+      if (kind_at(pc) == KIND_IDLE) begin
+        idle_words = int'(payload[31:0]);
+        idle_delay = int'(payload[63:32]);
+        idle_marks++;
+      end else if (kind_at(pc) == KIND_REPEAT) begin
         repeat_first = pc + 1;
         repeat_end = repeat_first + int'(payload[31:0]);
         repeat_left = int'(payload[63:32]) - 1;

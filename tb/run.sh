@@ -23,6 +23,7 @@ runs=(
   "+test=reset"
   "+test=stalls"
   "+test=stalls +seed=2"
+  "+test=idle"
 )
 
 # the long run takes about 6.8 million cycles, so it goes only by name

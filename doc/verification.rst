@@ -236,7 +236,7 @@ The datapath units also have unit testbenches in ``tests/unit/`` that compare ea
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the runs of both benches and draws mutants from the RTL. The sign-off of r08 gave 99.5% of lines and 99.3% of branches, with only the unreachable ``default`` arms of two state machines missed, and caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The gate bench caught the noise unit's clock-gate enable stuck at 1 (the reset term of ``noise_gate_enable`` in ``prach``), which no port shows, in its first run (``prach_gate_tb.test=ties``). At a release only ``prach_tb`` counts, and it alone catches 29 of 30 and 19 of 20. With the idle run added, the coverage and mutant checks gave the same figures (764 of 768 lines, 291 of 293 branches, 30 of 30 and 19 of 20 mutants, 29 of 30 by ``prach_tb`` alone). One mutant survives, and it cannot be seen at the ports:
+The sign-off command measures line and branch coverage over the runs of both benches and draws mutants from the RTL. The sign-off of r08 gave 99.5% of lines and 99.3% of branches, with only the unreachable ``default`` arms of two state machines missed, and caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The gate bench caught the noise unit's clock-gate enable stuck at 1 (the reset term of ``noise_gate_enable`` in ``prach``), which no port shows, in its first run (``prach_gate_tb.test=ties``). At a release only ``prach_tb`` counts, and it alone catches 29 of 30 and 19 of 20. With the idle run added, the sign-off of r10 gave the same figures (764 of 768 lines, 291 of 293 branches, 30 of 30 and 19 of 20 mutants, 29 of 30 by ``prach_tb`` alone). One mutant survives, and it cannot be seen at the ports:
 
 .. list-table::
    :header-rows: 1

@@ -116,3 +116,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; 0 deck
      - 8,060
      - r09-release.rst
+   * - r10
+     - 82a952b
+     - 4
+     - GDS from a clean checkout with the ten-run bench, full sign-off (PASS), release bars (PASS)
+     - +16.6 (func); +1,768 (shift)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router; 0 deck
+     - 8,060
+     - r10-bench-signoff.rst

@@ -8,7 +8,7 @@ The picture is the routed block: the correlation buffer's four SRAM pairs on the
 
 ## Status
 
-The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. Release 1.0 was signed off again from a clean checkout (r09, below) with the same layout and figures. The figures below are those of r08.
+The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. Release 1.0 was signed off again from a clean checkout (r09, below) with the same layout and figures. The latest sign-off is r10, from a clean checkout of commit 82a952b, which added the long and idle runs to the testbench: SIGNOFF PASS with all ten bench runs on RTL and both netlists, every own check passing, and the same layout and figures. The figures below are those of r08, which r09 and r10 repeated exactly.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -27,7 +27,7 @@ The design is **signed off**. `make signoff` from a clean checkout of commit 4e5
 | DRC, LVS, routing | no rule beyond a stock block's; clean | 0 markers, clean, 0 router violations | r08 |
 | power | on the workload | 65.5 mW at TT with the macros taken as always accessed (SRAM views typical only, an estimate) | r08 |
 
-Closed: specification and interface, design review, reference model, RTL at full size, testbench (nine runs, all passing on RTL and both netlists, and a long run on RTL for the sweep number's wrap and a sweep of 255 searched occasions), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, the power grid and static IR drop, timing in both modes at every corner, DRC, LVS, slew, the hand-off views with their own check (`make views`), the sign-off record, and the CI checks.
+Closed: specification and interface, design review, reference model, RTL at full size, testbench (ten runs, all passing on RTL and both netlists, and a long run on RTL for the sweep number's wrap and a sweep of 255 searched occasions), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, also in idle stretches inside runs and in sweeps left open between occasions, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, the power grid and static IR drop, timing in both modes at every corner, DRC, LVS, slew, the hand-off views with their own check (`make views`), the sign-off record, and the CI checks.
 
 Open, and known limits of what was checked:
 
@@ -35,12 +35,13 @@ Open, and known limits of what was checked:
 - The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390 in r08). Two more draws on the same layout also passed, but the layout has not been checked in every window.
 - The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
 - The flow has no post-route ECO stage, since the routed design meets every limit without one.
+- The gate bench runs on the RTL only, and some idle states of the clock gates are not checked (open sweeps of two and three roots, a report held behind a search, idle stretches under random backpressure). The Verification document lists them.
 
 ## Release 1.0
 
 Release 1.0 is commit cc028a6. It contains the RTL of commit 8c1b571 at `LANES` = 4, the testbench and gate bench, the constraints of both modes, the flow and its hooks (synthesis, scan, floorplan, power grid, placement, clock tree, routing), the view scripts, the project's own checks, the documents and the run records through r08. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are not committed: `make signoff` builds them into `build/flow/views`.
 
-On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section and one more planted fault for the views check (a fast model written with both corners loaded), and change nothing that the views or the layout are built from. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
+On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section, one more planted fault for the views check (a fast model written with both corners loaded), a leakage line in the timing reports, and the long and idle runs of the testbench with their case records (signed off in r10), and change nothing that the views or the layout are built from. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
 
 ## Using it
 

@@ -32,10 +32,10 @@ Closed: specification and interface, design review, reference model, RTL at full
 Open, and known limits of what was checked:
 
 - The SRAM and register file views are abstract and typical only, so every timing, power and IR figure that involves them is an estimate.
-- The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390 in r08). Two more draws on the same layout also passed, but the layout has not been checked in every window.
+- The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390, the same windows in r08, r09 and r10). Two more draws on the same layout also passed, but the layout has not been checked in every window.
 - The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
 - The flow has no post-route ECO stage, since the routed design meets every limit without one.
-- The gate bench runs on the RTL only, and some idle states of the clock gates are not checked (open sweeps of two and three roots, a report held behind a search, idle stretches under random backpressure). The Verification document lists them.
+- The gate bench is not run on the synthesized or final netlist, and some idle states of the clock gates are not checked (open sweeps of two and three roots, a report held behind a search, idle stretches under random backpressure). The Verification document lists them.
 
 ## Release 1.0
 

@@ -1338,6 +1338,19 @@ def run_idle():
     run.ready()
     run.wait_all()
     run.gap(quiet)
+
+    for roots, name in ((2, "two"), (3, "three")):
+        run.label(f"{name} roots, sweep of three ended by a sweep length packet")
+        run.send(roots_packet(roots))
+        run.gap(quiet)
+        run.send(sweep_packet(3))
+        run.gap(quiet)
+        for index in range(2):
+            run.send(occasion(index, roots))
+            run.gap(search_bound(roots) + 1500)
+        run.send(sweep_packet(1))
+        run.wait_all()
+        run.gap(quiet)
     run.end()
 
     for search in run.model.searches:

@@ -498,7 +498,7 @@ class BoundedMarkers(unittest.TestCase):
     def test_idle_run_has_checked_stretches(self):
         run = gc.run_idle()
         delays = [payload >> 32 for opcode, payload in run.records if opcode == gc.OP_IDLE]
-        self.assertEqual(sum(delay > 0 for delay in delays), 6)
+        self.assertEqual(sum(delay > 0 for delay in delays), 10)
         for position, (opcode, payload) in enumerate(run.records):
             if opcode == gc.OP_IDLE and payload >> 32:
                 following = run.records[position + 1]

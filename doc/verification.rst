@@ -34,7 +34,7 @@ Runs
    * - ``+test=stalls +seed=2``
      - the same case with another backpressure pattern
    * - ``+test=idle``
-     - idle stretches of 400 cycles after the null packet of each reset, after roots, threshold and sweep length packets, after a bad and a good zone table, after a searched sweep of one two-root occasion, and after occasions discarded for an early or a missing ``tlast`` and for an unknown type; a sweep of four four-root occasions whose first beats are 21,900 cycles apart, open after the first, second and third; a one-root sweep open after one and two occasions; a three-root report held whole by ``m_axis_tready`` low and then at its eleventh word
+     - idle stretches of 400 cycles after the null packet of each reset, after roots, threshold and sweep length packets, after a bad and a good zone table, after a searched sweep of one two-root occasion, and after occasions discarded for an early or a missing ``tlast`` and for an unknown type; a sweep of four four-root occasions whose first beats are 21,900 cycles apart, open after the first, second and third; a one-root sweep open after one and two occasions; a three-root report held whole by ``m_axis_tready`` low and then at its eleventh word; two-root and three-root sweeps open after one and two occasions; a four-root report held whole with the next four-root occasion's search waiting behind it
    * - ``+test=long``
      - a sweep of 255 one-root occasions, all searched, whose entries come from occasions 0, 1, 128 and 254, then 65,534 sweeps of one discarded occasion (a header alone with ``tlast``, index 0, sweep length 1) around full reports at sweep numbers 32,768, 0 and 1, for 65,538 reports after one reset
 
@@ -74,14 +74,15 @@ The gate bench checks the following in every run, and reports a failed rule once
 - At every report header, for each occasion that the reports since the last reset counted as searched, the noise gate has opened once for at least 256 cycles and the lane gates once for at least 256 x 64 / LANES cycles, the held-word gate and the root 0 channel gate have been open for at least 512 cycles, and the write gate for at least 256. At the end of the run the counts of noise passes and sweeps equal the occasions searched.
 - Once the stimulus has ended and every expected report word has arrived, every gate is closed from the fourth edge after the latest input beat, report word or edge m of a reset. Every case ends with each accepted occasion in a reported sweep, so the block is idle there.
 - Inside a run, the same holds after each idle marker of the case, from the arrival of every expected word up to the marker until the next input beat or reset. A marker with a search bound also waits until that many cycles have passed since the input beat before it. A run with such markers fails if none of its cycles was checked past a bound.
+- Behind a held report, a marker of a waiting search holds every gate but the noise gate closed once its noise bound has passed, until the next report word arrives. A run with such a marker fails if none of its cycles was checked.
 
 The generator places an idle marker after every packet at which the model holds no work. No packet is open there (a discard after a reset or a missing ``tlast`` has ended), and every occasion accepted since the last reset belongs to a sweep that has ended, so its report is among the expected words so far. A zone table packet is complete at that point, so none waits. A sweep that is open with only discarded occasions counts as idle. The marker is a stimulus record that takes no time. ``prach_tb`` skips it like a settings record and keeps its count of expected words and reset markers (``rx``) for the gate bench, which then waits for ``rx`` to reach it. Markers never fall inside a repeat block, and the long run has 13 of them, none inside its repeated passes. The beats, gaps and waits of every case are the same as without markers, and so are the cycle figures.
 
 The idle run also marks two states in which the block still has work by the rules above, but can be known to have finished it after a time: a sweep that is open after searched occasions, and a report that waits for ``m_axis_tready``. Its markers there carry a search bound, the number of cycles after the last input beat by which every search accepted so far has ended and every gate is closed. A beat taken at edge a is in its SRAM by edge a + 3. The search of an occasion of r roots then ends within r x (256 + 256 x 64 / 4) + 384 cycles, which is the Specification's bound of 1,024 + 65,536 / 4 + 384 = 17,792 cycles (Architecture, Schedule and throughput) with the noise pass and sweep taken per root and the 384 cycles for handover, pipeline flush, thresholds and the last table update kept whole. Every gate is closed more than three cycles after the search ends (Clocking and reset). The bound of one occasion is therefore 17,798 cycles for four roots, 13,446 for three and 4,742 for one. Four lanes are the fewest that the block is built with, and more lanes only shorten the sweep. Searches queue, so the generator adds the bound of each new search to what is left of the earlier ones, and takes one cycle off for every later beat and the length of every gap. A wait for every report word ends all searches when no sweep with a searched occasion is open.
 
-A report drain with ``m_axis_tready`` high runs under the next noise pass (Interface, Throughput), but a held drain stops the next search's zone search (Interface, Shared resources and order). The generator therefore refuses a bounded marker under random backpressure and one with a search behind a held report. The marker of a held report carries the count of words that pass before ``m_axis_tready`` falls, so the gate bench does not wait for the held words. In the idle run the gates were last open 17,442 cycles after the last beat of each four-root occasion and 4,386 cycles after each one-root occasion, 356 cycles inside the bound. The gate bench passes with every bound lowered by 356 cycles and fails with it lowered by 357.
+A report drain with ``m_axis_tready`` high runs under the next noise pass (Interface, Throughput), but a held drain stops the next search's zone search (Interface, Shared resources and order). The generator therefore refuses a bounded marker under random backpressure. A search behind a held report runs its noise pass and thresholds and then waits, with its noise gate open, until the drain ends (Specification, Clock gates). Its marker carries a noise bound instead, r x 256 + 384 cycles after the search could start, with 3 cycles for the write path and 3 for the gates as above, and sets bit 31 of the bound. The gate bench then lets the noise gate stay open, holds the other gates closed, and ends the marker at the next report word, because the search goes on from there. The generator allows one such search at a time and no bounded marker after it until every report is in, since the waiting search's end then depends on the backpressure. The marker of a held report carries the count of words that pass before ``m_axis_tready`` falls, so the gate bench does not wait for the held words. In the idle run the gates were last open 17,442 cycles after the last beat of each four-root occasion and 4,386 cycles after each one-root occasion, 356 cycles inside the bound. The gate bench passes with every bound lowered by 356 cycles, so the two-root and three-root stretches lie at least as far inside theirs (9,094 and 13,446 cycles), and fails with it lowered by 357, in the first four-root stretch.
 
-The other cases send their packets back to back and go on one cycle after a wait for reports ends, so most marked stretches end before their fourth edge. The checked idle cycles of each run are given below. Inside the nine older runs they come from random gaps of the source between packets, five in the reset run and one in the second stalls run. The idle run takes 131,943 cycles, and 14,007 of its checked cycles lie past a search bound: 3,077 in each of three open four-root stretches, 1,494 in each of two open one-root stretches and 1,788 with the three-root report held.
+The other cases send their packets back to back and go on one cycle after a wait for reports ends, so most marked stretches end before their fourth edge. The checked idle cycles of each run are given below. Inside the nine older runs they come from random gaps of the source between packets, five in the reset run and one in the second stalls run. The idle run takes 229,761 cycles, and 22,971 of its checked cycles lie past a search bound: 3,077 in each of three open four-root stretches, 1,494 in each of two open stretches of one, two and three roots, 1,788 with the three-root report held, 994 with the four-root report held and 1,994 with the search behind it. In that stretch the channel and held-word gates were last open 1,030 cycles after the occasion's last beat, 384 cycles inside the noise bound of 1,414. The gate bench passes with that bound lowered by 384 cycles and fails with it lowered by 385.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +148,10 @@ The other cases send their packets back to back and go on one cycle after a wait
      - 0
      - 998
    * - ``gates:test=idle``
-     - 26
-     - 6
-     - 20,756
-     - 14,007
+     - 39
+     - 12
+     - 32,499
+     - 22,971
      - 1001
    * - ``gates:test=long``
      - 13
@@ -159,7 +160,7 @@ The other cases send their packets back to back and go on one cycle after a wait
      - 0
      - 997
 
-The closing line of each gate bench run gives the counts, for example ``gates: 12 clock gates with 4 lanes, 20756 idle cycles checked inside the run (14007 past a search bound) and 1001 at its end, 1 occasions searched since the last reset`` in the idle run. The mutant runs of the sign-off command, on the flattened netlist, check the same counts.
+The closing line of each gate bench run gives the counts, for example ``gates: 12 clock gates with 4 lanes, 32499 idle cycles checked inside the run (22971 past a search bound, 1994 of them behind a held report) and 1001 at its end, 7 occasions searched since the last reset`` in the idle run. The mutant runs of the sign-off command, on the flattened netlist, check the same counts.
 
 Each rule was seen to fail once on a copy of the RTL with one edit, with the lines below.
 
@@ -213,21 +214,27 @@ Each rule was seen to fail once on a copy of the RTL with one edit, with the lin
      - ``error: cycle 129069: clock gate open 13447 cycles after the last input beat, past the search bound of 13446 (rx 327), open: lanes reduction``, then ``BENCH FAIL: 1 errors``
    * - test enable of the correlation buffer's gates also high while a report drains, ``.scan_en(scan_en || drain_busy)`` on ``u_bank`` in ``prach``
      - ``gates:test=idle``
-     - ``error: cycle 129069: clock gate open 13447 cycles after the last input beat, past the search bound of 13446 (rx 327), open: channel 0 channel 1 channel 2 channel 3 held``, then ``BENCH FAIL: 1 errors``
+     - ``error: cycle 129069: clock gate open 13447 cycles after the last input beat, past the search bound of 13446 (rx 327), open: channel 0 channel 1 channel 2 channel 3 held``, then the same gates and the noise gate at cycle 209802 behind a held report, and ``BENCH FAIL: 2 errors``
+   * - test enable of the correlation buffer's gates also high while a report drains during a search, ``.scan_en(scan_en || (drain_busy && !search_idle))`` on ``u_bank`` in ``prach``
+     - ``gates:test=idle``
+     - ``error: cycle 209802: clock gate open 1415 cycles after the last input beat, past the noise bound of 1414 of a search behind a held report (rx 522), open: channel 0 channel 1 channel 2 channel 3 held noise``, then ``BENCH FAIL: 1 errors``
+   * - test enable of the ingress write gate also high while a report drains during a search, ``.scan_en(scan_en || (drain_busy && !search_idle))`` on ``u_ingress`` in ``prach``
+     - ``gates:test=idle``
+     - ``error: cycle 209802: clock gate open 1415 cycles after the last input beat, past the noise bound of 1414 of a search behind a held report (rx 522), open: write noise``, then ``BENCH FAIL: 1 errors``
    * - test enable of the lane gate tied to 1 in ``prach_lane``
      - every run
      - ``error: cycle 8: lane gates and reduction gate differ, open: lanes``, then ``clock gate open 4 cycles into an idle stretch, open: lanes`` (cycle 35912 in ``gates:test=ties``)
    * - every search bound raised by 100,000 cycles in the gate bench
      - ``gates:test=idle``
-     - ``no idle cycle was checked past a search bound``
+     - ``no idle cycle was checked past a search bound`` and ``no idle cycle was checked with a search behind a held report``
    * - every search bound cut to one cycle in the gate bench
      - ``gates:test=idle``
-     - ``error: cycle 16522: clock gate open 4 cycles after the last input beat, past the search bound of 1 (rx 196), open: channel 0 noise``
+     - ``error: cycle 16522: clock gate open 4 cycles after the last input beat, past the search bound of 1 (rx 196), open: channel 0 noise``, then ``error: cycle 208391: clock gate open 4 cycles after the last input beat, past the noise bound of 1 of a search behind a held report (rx 522), open: channel 0 noise``
    * - every search bound lowered by 357 cycles in the gate bench
      - ``gates:test=idle``
      - ``error: cycle 33960: clock gate open 17442 cycles after the last input beat, past the search bound of 17441 (rx 196), open: lanes reduction``
 
-With only the idle rule at the end of each run, the gate bench passes the nine older runs with the reset value of ``noise_enable`` set to 1, because every run searches at least one occasion after its last reset and the noise gate is closed again at the end. The ports show nothing either, and ``prach_tb`` passes all nine runs with it. The nine older runs pass both benches with each of the two write gate edits, the lane and reduction gate edit and the test-enable edit on ``u_bank``, and ``prach_tb`` passes the idle run with them too. The two test-enable edits show only because the probe reads ``SE`` as well. With a probe on ``ENA`` alone the gate bench passed all ten runs with the lane gate's test enable tied to 1.
+With only the idle rule at the end of each run, the gate bench passes the nine older runs with the reset value of ``noise_enable`` set to 1, because every run searches at least one occasion after its last reset and the noise gate is closed again at the end. The ports show nothing either, and ``prach_tb`` passes all nine runs with it. The nine older runs pass both benches with each of the two write gate edits, the lane and reduction gate edit and the three test-enable edits on ``u_bank`` and ``u_ingress``, and ``prach_tb`` passes the idle run with them too. The two edits that act only while a drain overlaps a search also pass every older stretch of the idle run. The test-enable edits show only because the probe reads ``SE`` as well. With a probe on ``ENA`` alone the gate bench passed all ten runs with the lane gate's test enable tied to 1.
 
 The margin of three cycles was checked on a stimulus whose last beat is a written data beat of a discarded occasion, with nothing searched or reported after it. It passes at three, and with a margin of two it prints ``clock gate open 3 cycles into an idle stretch, open: channel 0``.
 
@@ -249,4 +256,4 @@ The sign-off command measures line and branch coverage over the runs of both ben
 Not covered
 -----------
 
-Only the idle run has bounded markers, so an open sweep is checked in five stretches (four roots after one, two and three occasions, one root after one and two) and a held report in one, with three roots and nothing queued behind it. Open sweeps of two and three roots, a report held behind a search, which may keep the noise gate open while it waits (Specification, Clock gates), and idle stretches under random backpressure are not checked. A bound is 356 cycles longer than the searches take, so a gate that stays open less than that after a search in an open sweep goes unseen. The idle rules pause for three cycles after every report word, so a gate opened only while words flow with ``m_axis_tready`` high goes unseen too. The gate bench is not part of the sign-off's gate-level simulation of the synthesized and final netlists. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.
+Only the idle run has bounded markers, so an open sweep is checked in nine stretches (four roots after one, two and three occasions, and one, two and three roots after one and two), a held report in two (three and four roots), and a search behind a held report in one, with four roots. Idle stretches under random backpressure and more than one search queued behind a held report are not checked. The noise bound is 384 cycles longer than the reads of the noise pass take, so a channel, held-word or write gate that stays open less than that behind a held report goes unseen, and the noise gate is not checked there at all. A bound is at least 356 cycles longer than the searches take, so a gate that stays open less than that after a search in an open sweep goes unseen. The idle rules pause for three cycles after every report word, so a gate opened only while words flow with ``m_axis_tready`` high goes unseen too. The gate bench is not part of the sign-off's gate-level simulation of the synthesized and final netlists. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.

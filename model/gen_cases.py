@@ -72,6 +72,17 @@ def search_bound(roots):
     return roots * (pm.DELAYS + pm.DELAYS * pm.WEIGHTS // LANES_FEWEST) + SEARCH_SPARE
 
 
+# the noise pass and thresholds of a search, which is all it can do while a
+# held report keeps its sweep phase waiting
+def noise_bound(roots):
+    return roots * pm.DELAYS + SEARCH_SPARE
+
+
+# marker flag in the bound: the noise gate may stay open, because a search
+# waits behind a held report
+NOISE_OPEN = 1 << 31
+
+
 def advanced(words, step):
     """Report items with the sweep number of every header word `step` higher."""
     moved = []
@@ -259,6 +270,8 @@ class Run:
         # bounded runs also mark open sweeps and held reports, see mark_idle
         self.bounded = False
         self.work = 0
+        self.noise_work = 0
+        self.held_search = False
         self.stop = 0
         self.ready_random = False
         self.search_words = []
@@ -296,8 +309,10 @@ class Run:
         self.model.beat(data, last)
         self.beats += 1
         self.work = max(self.work - 1, 0)
+        self.noise_work = max(self.noise_work - 1, 0)
         if len(self.model.searches) > searches:
             roots = self.model.searches[-1]["roots"]
+            self.noise_work = max(self.work, WRITE_CYCLES) + noise_bound(roots)
             self.work = max(self.work, WRITE_CYCLES) + search_bound(roots)
             self.search_words.append(words)
 
@@ -308,7 +323,10 @@ class Run:
         accepted occasion is in an ended sweep, so its report is among those
         words.  A bounded run also marks open sweeps with searched occasions
         and reports held by m_axis_tready, with the number of cycles after
-        the last beat from which the gates must be closed."""
+        the last beat from which the gates must be closed.  One search may
+        wait behind a held report, and its marker bounds the noise pass alone
+        and lets the noise gate stay open.  The searches then have no bound
+        until every report is in."""
         model = self.model
         if self.folding or model.resync or model.swallow or model.packet:
             return
@@ -323,8 +341,16 @@ class Run:
         # backpressure can stretch every drain
         if self.ready_random:
             raise ValueError(f"{self.name}: bounded markers need m_axis_tready high or stopped")
-        if any(before > self.stop for before in self.search_words):
-            raise ValueError(f"{self.name}: a search waits behind a held report")
+        waiting = [before for before in self.search_words if before > self.stop]
+        if len(waiting) > 1:
+            raise ValueError(f"{self.name}: more than one search waits behind a held report")
+        if waiting:
+            self.held_search = True
+            delay = self.noise_work + GATE_CYCLES
+            self.record(OP_IDLE, min(words, self.stop) | ((delay | NOISE_OPEN) << 32))
+            return
+        if self.held_search:
+            raise ValueError(f"{self.name}: a search waited behind a held report, so no bound holds until every report is in")
         delay = self.work + GATE_CYCLES if self.work else 0
         self.record(OP_IDLE, min(words, self.stop) | (delay << 32))
 
@@ -376,12 +402,15 @@ class Run:
         self.record(OP_GAP, cycles)
         self.idle += cycles
         self.work = max(self.work - cycles, 0)
+        self.noise_work = max(self.noise_work - cycles, 0)
 
     def reset(self, cycles=4, mode=RESET_QUIET, anchor=ANCHOR_NONE, offset=0, word=0):
         self.record(OP_RESET, cycles | (mode << 8) | (anchor << 10) | (offset << 12) | (word << 32))
         self.model.reset()
         self.idle += cycles + 3 + offset
         self.work = 0
+        self.noise_work = 0
+        self.held_search = False
 
     def hold(self, roots):
         """The next beat is a zone table header sent right behind an occasion
@@ -401,6 +430,8 @@ class Run:
         model = self.model
         if model.searched == 0 and not (model.resync or model.swallow or model.packet):
             self.work = 0
+            self.noise_work = 0
+            self.held_search = False
 
     def wait_for(self, index):
         self.record(OP_WAIT, index)
@@ -1351,6 +1382,20 @@ def run_idle():
         run.send(sweep_packet(1))
         run.wait_all()
         run.gap(quiet)
+
+    # the second search runs its noise pass and then waits for the held drain
+    run.label("four roots, search behind a held report")
+    run.send(roots_packet(4))
+    run.gap(quiet)
+    held = run.received()
+    run.ready(stop=held)
+    run.send(occasion(0, 4))
+    run.gap(search_bound(4) + 1000)
+    run.send(occasion(0, 4))
+    run.gap(noise_bound(4) + 2000)
+    run.ready()
+    run.wait_all()
+    run.gap(quiet)
     run.end()
 
     for search in run.model.searches:

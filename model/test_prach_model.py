@@ -469,12 +469,51 @@ class BoundedMarkers(unittest.TestCase):
         run.send(gc.threshold_packet(1, 0))
         self.assertEqual(self.marker(run), (held + 10, 3 + gc.search_bound(2) - 1 + 3))
 
-    def test_no_marker_with_a_search_behind_a_held_report(self):
+    def test_search_behind_a_held_report_bounds_its_noise_pass(self):
+        run = self.bounded_run()
+        held = run.received()
+        run.ready(stop=held)
+        run.send(zero_occasion(0, roots=2))
+        run.gap(gc.search_bound(2))
+        run.send(zero_occasion(0, roots=2))
+        self.assertEqual(self.marker(run), (held, gc.NOISE_OPEN | (3 + 2 * 256 + 384 + 3)))
+        self.assertEqual(gc.noise_bound(3), 3 * 256 + 384)
+
+        # a second search would queue behind a sweep phase that has no bound
+        with self.assertRaises(ValueError):
+            run.send(zero_occasion(0, roots=2))
+
+    def test_search_behind_a_held_report_queues_after_earlier_searches(self):
+        run = self.bounded_run()
+        held = run.received()
+        run.ready(stop=held)
+        run.send(zero_occasion(0, roots=2))
+        run.send(zero_occasion(0, roots=2))
+        left = 3 + gc.search_bound(2) - 513
+        self.assertEqual(self.marker(run), (held, gc.NOISE_OPEN | (left + gc.noise_bound(2) + 3)))
+
+    def test_no_bound_after_a_search_behind_a_held_report(self):
         run = self.bounded_run()
         run.ready(stop=run.received())
         run.send(zero_occasion(0, roots=2))
+        run.send(zero_occasion(0, roots=2))
+        run.ready()
+
+        # a plain marker waits for every report, so it still holds
+        run.send(gc.sweep_packet(2))
+        self.assertEqual(self.marker(run), (1 + 2 * pm.REPORT_BEATS, 0))
         with self.assertRaises(ValueError):
             run.send(zero_occasion(0, roots=2))
+
+        run = self.bounded_run()
+        run.ready(stop=run.received())
+        run.send(zero_occasion(0, roots=2))
+        run.send(zero_occasion(0, roots=2))
+        run.ready()
+        run.wait_all()
+        run.send(gc.sweep_packet(2))
+        run.send(zero_occasion(0, roots=2))
+        self.assertEqual(self.marker(run)[1], 3 + gc.search_bound(2) + 3)
 
     def test_no_bounded_marker_under_random_backpressure(self):
         run = self.bounded_run()
@@ -498,12 +537,13 @@ class BoundedMarkers(unittest.TestCase):
     def test_idle_run_has_checked_stretches(self):
         run = gc.run_idle()
         delays = [payload >> 32 for opcode, payload in run.records if opcode == gc.OP_IDLE]
-        self.assertEqual(sum(delay > 0 for delay in delays), 10)
+        self.assertEqual(sum(delay > 0 for delay in delays), 12)
+        self.assertEqual(sum(delay >= gc.NOISE_OPEN for delay in delays), 1)
         for position, (opcode, payload) in enumerate(run.records):
             if opcode == gc.OP_IDLE and payload >> 32:
                 following = run.records[position + 1]
                 self.assertEqual(following[0], gc.OP_GAP)
-                self.assertGreater(following[1], (payload >> 32) + 300)
+                self.assertGreater(following[1], ((payload >> 32) & ~gc.NOISE_OPEN) + 300)
 
 class Reset(unittest.TestCase):
     def test_reset_restarts_numbering_and_settings(self):

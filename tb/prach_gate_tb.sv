@@ -117,6 +117,7 @@ module prach_gate_tb;
     RULE_IDLE,
     RULE_IDLE_INSIDE,
     RULE_IDLE_BOUND,
+    RULE_IDLE_WAITING,
     RULES
   } rule_t;
 
@@ -138,15 +139,20 @@ module prach_gate_tb;
 
   // idle marker of the case file, held until the next input beat or reset.
   // A marker with a search bound stands behind searches or a held report, and
-  // holds only from that many cycles after the last input beat.
+  // holds only from that many cycles after the last input beat. With bit 31
+  // of the bound set, a search waits behind the held report: the noise gate
+  // may stay open, and the marker ends with the next report word.
   int marks_seen = 0;
   bit marked = 1'b0;
+  bit marked_noise = 1'b0;
   int marked_words = 0;
   longint marked_delay = 0;
   longint marked_from = 0;
   int bound_marks = 0;
+  int waiting_marks = 0;
   longint inside_checked = 0;
   longint bound_checked = 0;
+  longint waiting_checked = 0;
 
   // work seen since the last reset
   longint searched = 0;
@@ -164,6 +170,7 @@ module prach_gate_tb;
     bit tail;
     bit marked_idle;
     bit gates_open;
+    bit marked_open;
     longint idle_from;
 
     edge_count++;
@@ -208,9 +215,11 @@ module prach_gate_tb;
       marks_seen = u_bench.idle_marks;
       marked = 1'b1;
       marked_words = u_bench.idle_words;
-      marked_delay = longint'(u_bench.idle_delay);
+      marked_noise = u_bench.idle_delay[31];
+      marked_delay = longint'(u_bench.idle_delay[30:0]);
       marked_from = last_input;
       if (marked_delay > 0) bound_marks++;
+      if (marked_noise) waiting_marks++;
     end
     if (!u_bench.core_rst_n) marked = 1'b0;
 
@@ -223,6 +232,9 @@ module prach_gate_tb;
       last_report = edge_count;
       report_header = u_bench.m_axis_tdata[63];
     end
+
+    // the held drain goes on, and the search behind it with it
+    if (marked_noise && u_bench.rx > marked_words) marked = 1'b0;
 
     // nothing is judged before the first reset
     if (edge_n > 0 && !in_reset && !reset_low) begin
@@ -261,6 +273,7 @@ module prach_gate_tb;
     if (last_report > idle_from) idle_from = last_report;
     if (edge_m > idle_from) idle_from = edge_m;
     gates_open = write_gate || (|channel_gate) || held_gate || noise_gate || !lanes_closed || reduce_gate;
+    marked_open = write_gate || (|channel_gate) || held_gate || (noise_gate && !marked_noise) || !lanes_closed || reduce_gate;
     if (tail && !reset_low && edge_count > idle_from + IDLE_CYCLES) begin
       idle_checked++;
       if (gates_open) complain(RULE_IDLE, $sformatf("clock gate open %0d cycles into an idle stretch, open:%s", edge_count - idle_from, open_gates()));
@@ -268,10 +281,14 @@ module prach_gate_tb;
     if (marked_idle && !reset_low && edge_count > idle_from + IDLE_CYCLES) begin
       inside_checked++;
       if (marked_delay > 0) bound_checked++;
-      if (gates_open && marked_delay > 0) begin
+      if (marked_noise) waiting_checked++;
+      if (marked_open && marked_noise) begin
+        complain(RULE_IDLE_WAITING, $sformatf("clock gate open %0d cycles after the last input beat, past the noise bound of %0d of a search behind a held report (rx %0d), open:%s",
+                                              edge_count - marked_from, marked_delay, marked_words, open_gates()));
+      end else if (marked_open && marked_delay > 0) begin
         complain(RULE_IDLE_BOUND, $sformatf("clock gate open %0d cycles after the last input beat, past the search bound of %0d (rx %0d), open:%s",
                                             edge_count - marked_from, marked_delay, marked_words, open_gates()));
-      end else if (gates_open) begin
+      end else if (marked_open) begin
         complain(RULE_IDLE_INSIDE, $sformatf("clock gate open %0d cycles into an idle stretch inside the run (rx %0d), open:%s",
                                              edge_count - idle_from, marked_words, open_gates()));
       end
@@ -281,10 +298,11 @@ module prach_gate_tb;
     if (tail && u_bench.tail == u_bench.TAIL_CYCLES) begin
       if (idle_checked == 0) u_bench.fail("no idle cycle was checked for closed clock gates");
       if (bound_marks > 0 && bound_checked == 0) u_bench.fail("no idle cycle was checked past a search bound");
+      if (waiting_marks > 0 && waiting_checked == 0) u_bench.fail("no idle cycle was checked with a search behind a held report");
       if (noise_passes != searched) u_bench.fail($sformatf("the noise gate opened for %0d noise passes, %0d occasions were searched", noise_passes, searched));
       if (sweeps != searched) u_bench.fail($sformatf("the lane gates opened for %0d sweeps, %0d occasions were searched", sweeps, searched));
-      $display("gates: %0d clock gates with %0d lanes, %0d idle cycles checked inside the run (%0d past a search bound) and %0d at its end, %0d occasions searched since the last reset",
-               $countones(gate_found), lanes, inside_checked, bound_checked, idle_checked, searched);
+      $display("gates: %0d clock gates with %0d lanes, %0d idle cycles checked inside the run (%0d past a search bound, %0d of them behind a held report) and %0d at its end, %0d occasions searched since the last reset",
+               $countones(gate_found), lanes, inside_checked, bound_checked, waiting_checked, idle_checked, searched);
     end
   end
 

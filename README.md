@@ -27,7 +27,7 @@ The design is **signed off**. `make signoff` from a clean checkout of commit 4e5
 | DRC, LVS, routing | no rule beyond a stock block's; clean | 0 markers, clean, 0 router violations | r08 |
 | power | on the workload | 65.5 mW at TT with the macros taken as always accessed (SRAM views typical only, an estimate) | r08 |
 
-Closed: specification and interface, design review, reference model, RTL at full size, testbench (ten runs, all passing on RTL and both netlists, and a long run on RTL for the sweep number's wrap and a sweep of 255 searched occasions), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, also in idle stretches inside runs and in sweeps left open between occasions, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, the power grid and static IR drop, timing in both modes at every corner, DRC, LVS, slew, the hand-off views with their own check (`make views`), the sign-off record, and the CI checks.
+Closed: specification and interface, design review, reference model, RTL at full size, testbench (ten runs, all passing on RTL and both netlists, and a long run on RTL for the sweep number's wrap and a sweep of 255 searched occasions), coverage (99.5% of lines) and mutants (30 of 30, and 19 of 20 in the control logic, the survivor argued unobservable in `doc/verification.rst`), the clock-gate enables against the specification's rule, also in idle stretches inside runs, in sweeps left open between occasions and behind held reports, equivalence, constraints for both modes, the frozen outline as fixed figures, scan insertion and stitching (eight chains of 955 and 956), placement, routing, the power grid and static IR drop, timing in both modes at every corner, DRC, LVS, slew, the hand-off views with their own check (`make views`), the sign-off record, and the CI checks.
 
 Open, and known limits of what was checked:
 
@@ -35,7 +35,7 @@ Open, and known limits of what was checked:
 - The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390, the same windows in r08, r09 and r10). Two more draws on the same layout also passed, but the layout has not been checked in every window.
 - The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
 - The flow has no post-route ECO stage, since the routed design meets every limit without one.
-- The gate bench is not run on the synthesized or final netlist, and some idle states of the clock gates are not checked (open sweeps of two and three roots, a report held behind a search, idle stretches under random backpressure). The Verification document lists them.
+- The gate bench is not run on the synthesized or final netlist, and some idle states of the clock gates are not checked (idle stretches under random backpressure, more than one search queued behind a held report). The Verification document lists them with the cycles that each bound leaves unseen.
 
 ## Release 1.0
 

@@ -227,7 +227,7 @@ signoff: views-build
 
 signoff-checks:
 	status=0; \
-	for check in check-reset-x check-scan check-slvt check-clock-skew check-running-best check-views check-views-fault; do \
+	for check in check-reset-x check-scan check-slvt check-clock-skew check-running-best check-views check-views-fault check-gates-netlist check-gates-netlist-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
@@ -310,6 +310,21 @@ check-scan-fault:
 
 check-slvt:
 	scripts/slvt_share.sh $(SLVT_ODB)
+
+# gate bench on the final netlist, about ten minutes to build and as long to run
+GATE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+GATE_JOBS ?= 10
+
+.PHONY: check-gates-netlist check-gates-netlist-fault
+
+check-gates-netlist:
+	GATE_JOBS=$(GATE_JOBS) scripts/gate_netlist/run.sh $(GATE_NETLIST)
+
+check-gates-netlist-fault:
+	rm -rf $(CHECKS)/gate_netlist_fault
+	mkdir -p $(CHECKS)/gate_netlist_fault
+	python3 tests/faults/gate_enable_tie.py $(GATE_NETLIST) $(CHECKS)/gate_netlist_fault/noise_tie.v
+	$(call expect_failure,GATE_JOBS=$(GATE_JOBS) scripts/gate_netlist/run.sh $(CHECKS)/gate_netlist_fault/noise_tie.v $(CHECKS)/gate_netlist_fault/out ties,$(CHECKS)/gate_netlist_fault/check.log,gate_enable_tie,^error: cycle [0-9]+: noise gate open in the sweep phase)
 
 check-slvt-fault:
 	rm -rf $(CHECKS)/slvt_fault

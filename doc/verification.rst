@@ -64,7 +64,7 @@ Assertions in the RTL check that no beat is taken while the ingress is in reset,
 Clock gates
 -----------
 
-The gate bench, ``prach_gate_tb``, holds ``prach_tb`` and runs the same cases, and in every run it compares each clock-gate enable with the table in the Specification (Clocking and reset, Clock gates). The sign-off rules keep ``prach_tb`` itself at the ports, so the gate bench binds a probe into every kit clock gate (``ICGx1_ASAP7_75t_L``) and names the gate from the probe's path. The probe takes ``ENA`` or ``SE``, as the gate's latch does, so a stray term on the test enable opens the gate for the bench as well. The same probe works in the RTL and in the flattened netlist that the mutant runs use. ``tb/run.sh`` runs both benches and prints the gate bench's runs as ``gates:test=...``, and the sign-off command counts the gate bench for coverage and mutants.
+The gate bench, ``prach_gate_tb``, holds ``prach_tb`` and runs the same cases, and in every run it compares each clock-gate enable with the table in the Specification (Clocking and reset, Clock gates). The sign-off rules keep ``prach_tb`` itself at the ports, so the gate bench binds a probe into every kit clock gate (``ICGx1_ASAP7_75t_L``) and names the gate from the probe's path. The probe takes ``ENA`` or ``SE``, as the gate's latch does, so a stray term on the test enable opens the gate for the bench as well. The same probe works in the RTL, in the flattened netlist that the mutant runs use and in the final netlist, where the gates keep their hierarchical names. ``tb/run.sh`` runs both benches and prints the gate bench's runs as ``gates:test=...``, and the sign-off command counts the gate bench for coverage and mutants.
 
 The gate bench checks the following in every run, and reports a failed rule once, on the bench's ``error:`` line:
 
@@ -238,6 +238,8 @@ With only the idle rule at the end of each run, the gate bench passes the nine o
 
 The margin of three cycles was checked on a stimulus whose last beat is a written data beat of a discarded occasion, with nothing searched or reported after it. It passes at three, and with a margin of two it prints ``clock gate open 3 cycles into an idle stretch, open: channel 0``.
 
+``make check-gates-netlist`` runs the gate bench's ten runs on the final netlist (``6_final.v``), and ``make signoff`` runs it after the sign-off command. The cells are simulated from the kit's RVT function models, renamed for the L and SL cells that the netlist uses, with no delay but 0.1 ns from clock to output on the flip-flops (the cell models of the scan shift check). The kit's own clock gate model, with its latch, replaces the RTL's model there. The run builds the netlist with Verilator in about ten minutes, and the idle run then takes about ten minutes at about 400 cycles a second. ``make check-gates-netlist-fault`` ties the noise gate's ``ENA`` high in a copy of the netlist (``tests/faults/gate_enable_tie.py``) and expects the ties run to fail. It prints ``error: cycle 1077: noise gate open in the sweep phase``, then ``3 occasions searched but the noise gate opened for 1 noise passes`` and ``clock gate open 4 cycles into an idle stretch, open: noise``. On the final netlist of r10 all ten runs passed with the counts of the RTL runs.
+
 The datapath units also have unit testbenches in ``tests/unit/`` that compare each unit with an independent calculation at 4, 8 and 16 lanes (``make -C tests/unit all``).
 
 Coverage and mutants
@@ -256,4 +258,4 @@ The sign-off command measures line and branch coverage over the runs of both ben
 Not covered
 -----------
 
-Only the idle run has bounded markers, so an open sweep is checked in nine stretches (four roots after one, two and three occasions, and one, two and three roots after one and two), a held report in two (three and four roots), and a search behind a held report in one, with four roots. Idle stretches under random backpressure and more than one search queued behind a held report are not checked. The noise bound is 384 cycles longer than the reads of the noise pass take, so a channel, held-word or write gate that stays open less than that behind a held report goes unseen, and the noise gate is not checked there at all. A bound is at least 356 cycles longer than the searches take, so a gate that stays open less than that after a search in an open sweep goes unseen. The idle rules pause for three cycles after every report word, so a gate opened only while words flow with ``m_axis_tready`` high goes unseen too. The gate bench is not part of the sign-off's gate-level simulation of the synthesized and final netlists. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.
+Only the idle run has bounded markers, so an open sweep is checked in nine stretches (four roots after one, two and three occasions, and one, two and three roots after one and two), a held report in two (three and four roots), and a search behind a held report in one, with four roots. Idle stretches under random backpressure and more than one search queued behind a held report are not checked. The noise bound is 384 cycles longer than the reads of the noise pass take, so a channel, held-word or write gate that stays open less than that behind a held report goes unseen, and the noise gate is not checked there at all. A bound is at least 356 cycles longer than the searches take, so a gate that stays open less than that after a search in an open sweep goes unseen. The idle rules pause for three cycles after every report word, so a gate opened only while words flow with ``m_axis_tready`` high goes unseen too. The gate bench is not part of the sign-off's gate-level simulations. The project runs it on the final netlist alone, from Verilator's start state, and not on the synthesized netlist or from random starts. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.

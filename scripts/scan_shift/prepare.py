@@ -1,6 +1,7 @@
 """Traces the scan chains of a netlist and writes the cell models and arguments for its shift simulation.
 
 usage: prepare.py NETLIST OUT_DIR
+       prepare.py --models NETLIST OUT_DIR    the cell models alone
 """
 
 import collections
@@ -189,6 +190,16 @@ def write_models(instances, out):
 
 
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--models":
+        netlist, out = sys.argv[2:]
+        try:
+            instances, _ = read_netlist(netlist)
+            models, empty = write_models(instances, out)
+        except (OSError, NetlistError) as error:
+            print(f"models: {error}")
+            sys.exit(1)
+        print(f"models: {len(instances)} instances, {models} cell models, {empty} empty")
+        return
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     netlist, out = sys.argv[1:]

@@ -35,7 +35,7 @@ Open, and known limits of what was checked:
 - The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390, the same windows in r08, r09 and r10). Two more draws on the same layout also passed, but the layout has not been checked in every window.
 - The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
 - The flow has no post-route ECO stage, since the routed design meets every limit without one.
-- The gate bench is not run on the synthesized or final netlist, and some idle states of the clock gates are not checked (idle stretches under random backpressure, more than one search queued behind a held report). The Verification document lists them with the cycles that each bound leaves unseen.
+- The gate bench runs on the final netlist (`make check-gates-netlist`) but not on the synthesized one, and some idle states of the clock gates are not checked (idle stretches under random backpressure, more than one search queued behind a held report). The Verification document lists them with the cycles that each bound leaves unseen.
 
 ## Release 1.0
 
@@ -57,7 +57,7 @@ The tools the project needs are installed on the build machine: OpenROAD-flow-sc
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, then `make check-views`, which holds them to the block |
 | `make signoff` | everything from a clean tree to GDS, then `signoff run` and the project's own checks |
 | `signoff run signoff/prach.toml --release` | the release bars, after `make signoff` |
-| `make check-reset-x`, `make check-scan`, `make check-slvt`, `make check-clock-skew`, `make check-running-best`, `make check-views` | the four-state reset check, the scan shift simulation, the SLVT share, clock skew and insertion per mode and corner, the running-best register's routed slack, and the views against the block; each has a `-fault` target that must fail |
+| `make check-reset-x`, `make check-scan`, `make check-slvt`, `make check-clock-skew`, `make check-running-best`, `make check-views`, `make check-gates-netlist` | the four-state reset check, the scan shift simulation, the SLVT share, clock skew and insertion per mode and corner, the running-best register's routed slack, the views against the block, and the gate bench on the final netlist; each has a `-fault` target that must fail |
 
 `build/` holds every generated file and can be a link to a cache outside the checkout.
 

@@ -238,14 +238,14 @@ With only the idle rule at the end of each run, the gate bench passes the nine o
 
 The margin of three cycles was checked on a stimulus whose last beat is a written data beat of a discarded occasion, with nothing searched or reported after it. It passes at three, and with a margin of two it prints ``clock gate open 3 cycles into an idle stretch, open: channel 0``.
 
-``make check-gates-netlist`` runs the gate bench's ten runs on the final netlist (``6_final.v``), and ``make signoff`` runs it after the sign-off command. The cells are simulated from the kit's RVT function models, renamed for the L and SL cells that the netlist uses, with no delay but 0.1 ns from clock to output on the flip-flops (the cell models of the scan shift check). The kit's own clock gate model, with its latch, replaces the RTL's model there. The run builds the netlist with Verilator in about ten minutes, and the idle run then takes about ten minutes at about 400 cycles a second. ``make check-gates-netlist-fault`` ties the noise gate's ``ENA`` high in a copy of the netlist (``tests/faults/gate_enable_tie.py``) and expects the ties run to fail. It prints ``error: cycle 1077: noise gate open in the sweep phase``, then ``3 occasions searched but the noise gate opened for 1 noise passes`` and ``clock gate open 4 cycles into an idle stretch, open: noise``. On the final netlist of r10 all ten runs passed with the counts of the RTL runs.
+``make check-gates-netlist`` runs the gate bench's ten runs on the final netlist (``6_final.v``), and ``make signoff`` runs it after the sign-off command. The cells are simulated from the kit's RVT function models, renamed for the L and SL cells that the netlist uses, with no delay but 0.1 ns from clock to output on the flip-flops (the cell models of the scan shift check). The kit's own clock gate model, with its latch, replaces the RTL's model there. The run builds the netlist with Verilator in about ten minutes, and the idle run then takes about ten minutes at about 400 cycles a second. ``make check-gates-netlist-fault`` ties the noise gate's ``ENA`` high in a copy of the netlist (``tests/faults/gate_enable_tie.py``) and expects the ties run to fail. It prints ``error: cycle 1077: noise gate open in the sweep phase``, then ``3 occasions searched but the noise gate opened for 1 noise passes`` and ``clock gate open 4 cycles into an idle stretch, open: noise``. On the final netlists of r10 and r11 (the same layout) all ten runs passed with the counts of the RTL runs.
 
 The datapath units also have unit testbenches in ``tests/unit/`` that compare each unit with an independent calculation at 4, 8 and 16 lanes (``make -C tests/unit all``).
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures line and branch coverage over the runs of both benches and draws mutants from the RTL. The sign-off of r08 gave 99.5% of lines and 99.3% of branches, with only the unreachable ``default`` arms of two state machines missed, and caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The gate bench caught the noise unit's clock-gate enable stuck at 1 (the reset term of ``noise_gate_enable`` in ``prach``), which no port shows, in its first run (``prach_gate_tb.test=ties``). At a release only ``prach_tb`` counts, and it alone catches 29 of 30 and 19 of 20. With the idle run added, the sign-off of r10 gave the same figures (764 of 768 lines, 291 of 293 branches, 30 of 30 and 19 of 20 mutants, 29 of 30 by ``prach_tb`` alone). One mutant survives, and it cannot be seen at the ports:
+The sign-off command measures line and branch coverage over the runs of both benches and draws mutants from the RTL. The sign-off of r08 gave 99.5% of lines and 99.3% of branches, with only the unreachable ``default`` arms of two state machines missed, and caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The gate bench caught the noise unit's clock-gate enable stuck at 1 (the reset term of ``noise_gate_enable`` in ``prach``), which no port shows, in its first run (``prach_gate_tb.test=ties``). At a release only ``prach_tb`` counts, and it alone catches 29 of 30 and 19 of 20. With the idle run added, the sign-offs of r10 and r11 gave the same figures (764 of 768 lines, 291 of 293 branches, 30 of 30 and 19 of 20 mutants, 29 of 30 by ``prach_tb`` alone). One mutant survives, and it cannot be seen at the ports:
 
 .. list-table::
    :header-rows: 1

@@ -127,3 +127,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; 0 deck
      - 8,060
      - r10-bench-signoff.rst
+   * - r11
+     - b45d134
+     - 4
+     - GDS from a clean checkout with the gate bench on the final netlist, full sign-off (PASS)
+     - +16.6 (func); +1,768 (shift)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 router; 0 deck
+     - 8,060
+     - r11-gate-netlist-signoff.rst

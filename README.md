@@ -8,7 +8,7 @@ The picture is the routed block: the correlation buffer's four SRAM pairs on the
 
 ## Status
 
-The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. Release 1.0 was signed off again from a clean checkout (r09, below) with the same layout and figures. The latest sign-off is r10, from a clean checkout of commit 82a952b, which added the long and idle runs to the testbench: SIGNOFF PASS with all ten bench runs on RTL and both netlists, every own check passing, and the same layout and figures. The figures below are those of r08, which r09 and r10 repeated exactly.
+The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. Release 1.0 was signed off again from a clean checkout (r09, below) with the same layout and figures. The latest sign-off is r11, from a clean checkout of commit b45d134, which added searches behind a held report to the gate bench and runs the gate bench on the final netlist: SIGNOFF PASS with all ten bench runs on RTL and both netlists, every own check passing (the gate bench on the final netlist among them), and the same layout and figures. The figures below are those of r08, which r09, r10 and r11 repeated exactly.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Closed: specification and interface, design review, reference model, RTL at full
 Open, and known limits of what was checked:
 
 - The SRAM and register file views are abstract and typical only, so every timing, power and IR figure that involves them is an estimate.
-- The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390, the same windows in r08, r09 and r10). Two more draws on the same layout also passed, but the layout has not been checked in every window.
+- The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390, the same windows in r08 to r11). Two more draws on the same layout also passed, but the layout has not been checked in every window.
 - The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
 - The flow has no post-route ECO stage, since the routed design meets every limit without one.
 - The gate bench runs on the final netlist (`make check-gates-netlist`) but not on the synthesized one, and some idle states of the clock gates are not checked (idle stretches under random backpressure, more than one search queued behind a held report). The Verification document lists them with the cycles that each bound leaves unseen.
@@ -41,7 +41,7 @@ Open, and known limits of what was checked:
 
 Release 1.0 is commit cc028a6. It contains the RTL of commit 8c1b571 at `LANES` = 4, the testbench and gate bench, the constraints of both modes, the flow and its hooks (synthesis, scan, floorplan, power grid, placement, clock tree, routing), the view scripts, the project's own checks, the documents and the run records through r08. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are not committed: `make signoff` builds them into `build/flow/views`.
 
-On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section, one more planted fault for the views check (a fast model written with both corners loaded), a leakage line in the timing reports, and the long and idle runs of the testbench with their case records (signed off in r10), and change nothing that the views or the layout are built from. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
+On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section, one more planted fault for the views check (a fast model written with both corners loaded), a leakage line in the timing reports, the long and idle runs of the testbench with their case records (signed off in r10), and the gate bench's checks behind held reports and on the final netlist (signed off in r11), and change nothing that the views or the layout are built from. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
 
 ## Using it
 

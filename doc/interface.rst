@@ -264,7 +264,23 @@ For each root, the noise sum is the exact sum of I^2 + Q^2 of every sub-array ov
 
 For each delay word, the block evaluates the 64 weight indices w. The weight selects rotations k1 = w[1:0], k2 = w[3:2] and k3 = w[5:4], and forms y = x0 + j^k1 x1 + j^k2 x2 + j^k3 x3, where xi is sub-array i and multiplication by j maps (I, Q) to (-Q, I). The power of y is I^2 + Q^2 with its four least significant bits dropped, 32 bits wide. A delay cell keeps its strongest weight, and on equal power the lower weight index.
 
-A zone of the table covers delays first to last of its root. Its peak is the cell with the greatest power in the zone, and on equal power the cell with the lower weight index, then the earlier delay. The zone detects when the peak power, zero-extended, is at least the root's threshold. A detection carries the zone's preamble, the peak's power, weight index and delay, and the occasion's analog beam.
+A zone of the table covers delays first to last of its root. Its peak is the cell with the greatest power in the zone, and on equal power the cell with the lower weight index, then the earlier delay. Whether the zone detects depends on the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - The zone detects when its peak power
+   * - 1.0
+     - zero-extended, is at least the root's threshold
+   * - 1.1
+     - zero-extended, is at least the root's threshold, and is not zero
+
+A detection carries the zone's preamble, the peak's power, weight index and delay, and the occasion's analog beam. Everything else in this document holds for both releases.
+
+The threshold is zero whenever T is 0 or the noise sum is below 2^s. An all-zero profile (a muted occasion or an FFT flush) has a noise sum of zero, so in 1.0 every zone of its root detects with power 0 and the report carries a valid entry of power 0 for each of their preambles. In 1.1 a zone whose peak power is zero after the four dropped bits never detects, and its preamble's entry stays as it was, empty or holding an earlier detection of the sweep.
+
+The 1.1 rule removes only peaks of zero power, so a threshold of zero still lets every nonzero peak detect, also on a weak profile. With every sub-array at I = 1, Q = 1 on every delay, for example, the noise sum is 2,048, so any s of 12 or more gives a threshold of 0 at every T. Weight 0 adds the four sub-arrays in phase to (4^2 + 4^2) >> 4 = 2, and every zone of that root detects with power 2. The shift must be chosen for the signal level, so that the noise sum shifted by s is not zero, to avoid such detections.
 
 Over a sweep, each preamble keeps its first detection and replaces it only with a detection of strictly greater power. The earlier occasion therefore wins ties between occasions, and the earlier zone in search order wins ties between zones of one preamble in one occasion.
 

@@ -54,7 +54,7 @@ An occasion arrives as a packet of up to 1,025 beats. The ingress writes its pro
 
 In the noise pass the sequencer reads every word of the searched side once, one a cycle, through the bank mux into the noise unit, which adds the exact power of each sub-array into a 48-bit sum for its root. The threshold of each root, (sum >> s) x T, follows in a pipelined multiply.
 
-In the sweep the sequencer reads each delay word once, holds it in the held-word register, and broadcasts it with a phase index to the lanes for 64 / LANES cycles. Lane l in phase c evaluates weight w = c x LANES + l. The reduction tree finds the strongest lane of each cycle, and the selection unit keeps the delay cell's best weight in the running-best register, follows the zone table, and sends each zone peak that reaches its root's threshold to the detection table. At the end of a sweep the table drains into the report stream.
+In the sweep the sequencer reads each delay word once, holds it in the held-word register, and broadcasts it with a phase index to the lanes for 64 / LANES cycles. Lane l in phase c evaluates weight w = c x LANES + l. The reduction tree finds the strongest lane of each cycle, and the selection unit keeps the delay cell's best weight in the running-best register, follows the zone table, and sends each zone peak that detects to the detection table (see Detection rule below). At the end of a sweep the table drains into the report stream.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +107,13 @@ Ties
 ~~~~
 
 Ties are settled by strict comparison in data order, so no index comparator sits on the running-best path. The reduction keeps the lower lane on equal power. The running-best register takes a new group only when its power is strictly greater, so the lower weight index wins inside a delay cell. The zone peak replaces its value on greater power, or on equal power with a lower weight index, so the earlier delay wins the remaining ties. The detection table replaces an entry only on strictly greater power, so the earlier occasion wins.
+
+Detection rule
+~~~~~~~~~~~~~~
+
+The zone peak is compared with its root's threshold, (noise sum >> s) x T, in 60 bits. Release 1.0 detects a zone when the peak power, zero-extended, is at least the threshold. Release 1.1 also requires the peak power to be nonzero, so that an all-zero profile, whose threshold is always zero, no longer fills the report with entries of power 0. The noise sum, the threshold, the tie rules, the table's replacement rule, the report and the ports are the same in both releases.
+
+In 1.1 the selection unit (``prach_select``) forms a 32-input OR of the zone peak's power and adds it as a third input to the AND that sets ``det_valid``. It adds no flip-flop, and the running-best loop is not touched. A zero threshold from a large s still lets every nonzero peak detect, so a weak profile (every sub-array at I = 1, Q = 1, with s of 12 or more) still detects in every zone with power 2 (see the Interface document, Detection).
 
 Zone search
 ~~~~~~~~~~~

@@ -259,3 +259,68 @@ Not covered
 -----------
 
 Only the idle run has bounded markers, so an open sweep is checked in nine stretches (four roots after one, two and three occasions, and one, two and three roots after one and two), a held report in two (three and four roots), and a search behind a held report in one, with four roots. Idle stretches under random backpressure and more than one search queued behind a held report are not checked. The noise bound is 384 cycles longer than the reads of the noise pass take, so a channel, held-word or write gate that stays open less than that behind a held report goes unseen, and the noise gate is not checked there at all. A bound is at least 356 cycles longer than the searches take, so a gate that stays open less than that after a search in an open sweep goes unseen. The idle rules pause for three cycles after every report word, so a gate opened only while words flow with ``m_axis_tready`` high goes unseen too. The gate bench is not part of the sign-off's gate-level simulations. The project runs it on the final netlist alone, from Verilator's start state, and not on the synthesized netlist or from random starts. The sweep number's upper bits, its wrap at 65,536 and a count of 255 searched occasions in one sweep are exercised only by the long run, so the sign-off's coverage, mutants and gate-level simulations do not see them. The block has one clock and one reset, so there are no crossings between clocks and no resets of separate domains to test.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the detection rule (Interface, Detection), and its sources are checked on a copy. ``make eco-copy`` copies ``rtl/``, ``tb/``, ``model/``, ``sim/`` and ``tests/unit/`` into ``build/eco1``, applies the patches in ``eco/`` (RTL, model, model tests, cases and the selection unit bench) and runs the copy's generator, which writes the 1.1 cases into ``build/eco1/tests/cases``. ``prach_tb`` reads its cases from the folder given by ``+cases=DIR``, and from ``tests/cases`` without it. The sign-off configuration of 1.1 passes the copy's folder in every run of both benches, so bench, coverage and mutants judge the patched RTL against the patched model.
+
+The runs of 1.1 are the ten runs above and ``+test=zero_power``. Of the ten, only the extremes run expects other words. In its sixth report (zero profile, T of 4,095, s of 0), 1.0 expects 16 valid entries of power 0 and 1.1 expects none.
+
+.. list-table:: The zero_power case
+   :header-rows: 1
+
+   * - Report
+     - Occasions and settings
+     - Entries in 1.1
+   * - 0
+     - one all-zero four-root occasion, 16 zones on each root, T of 4,095 and s of 0
+     - none
+   * - 1
+     - one root whose nonzero values keep I^2 + Q^2 below 16 at every weight, so every cell has power 0, with T of 4,095 and s of 11, the least shift that takes its noise sum of 1,111 to 0
+     - none
+   * - 2
+     - T of 0, one peak in each of 48 zones with powers from 1 to 2^31 (every single bit at least once), and only zeros and values of power 0 in the other 16 zones
+     - the 48 peaks
+   * - 3
+     - a sweep of three occasions at T of 0: all zero, then peaks in the 32 even zones, then the profile of report 1
+     - the 32 detections of the second occasion, kept through the third
+   * - 4
+     - every sub-array at I = 1, Q = 1 on every delay, T of 4,095 and s of 12, which give a noise sum of 2,048 and a threshold of 0
+     - all 64, each of power 2 at weight 0 and the first delay of its zone
+
+The case takes 46,180 cycles and passes on both benches on the 1.1 RTL. ``make eco-case-on-10`` builds ``prach_tb`` from the RTL of 1.0 with the copy's bench, runs the case and expects it to fail. It fails with 176 errors, where 1.0 reports valid entries of power 0: 64 in each of reports 0 and 1, 16 in report 2 and 32 in report 3. Report 4 matches. The first lines are these.
+
+::
+
+   error: cycle 18507: case report 0 beat 2: expected 0000000000000000 last 0, got 4000000032400000 last 0
+   error: cycle 18508: case report 0 beat 3: expected 0000000000000000 last 0, got 4000000032401000 last 0
+   error: cycle 18509: case report 0 beat 4: expected 0000000000000000 last 0, got 4000000032402000 last 0
+
+The bench prints 20 such lines and ends with ``BENCH FAIL: 176 errors``.
+
+Each edit below of the new logic in ``prach_select`` was made in a copy of the 1.1 RTL and run through the eleven runs. The single-bit zones of report 2 are the only check of most bits of the OR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Runs that fail
+   * - ``peak_nonzero`` tied to 1, which is the rule of 1.0
+     - ``extremes`` (16 errors) and ``zero_power`` (176)
+   * - ``peak_nonzero`` tied to 0
+     - all eleven
+   * - bit 0 of ``peak_power`` left out of the OR
+     - ``zero_power`` only, at the zone of power 1 in report 2
+   * - bit 16 left out of the OR
+     - ``zero_power`` only, at the zone of power 2^16
+   * - bit 31 left out of the OR
+     - ``extremes`` and ``zero_power``
+   * - OR of ``detected`` and ``peak_nonzero`` in place of their AND
+     - all eleven
+
+``make eco-model-test`` runs the copy's model tests (52, seven more than in 1.0), and six of them fail on the model of 1.0. The zero-profile test expects no entry. The tests that read an entry after zero profiles (a zone of a root that the occasion does not carry, an invalid table, 255 searched occasions) use a profile with a power of 100 at delay 0 instead, so that their entries still show what they test. New tests cover each report of the case.
+
+``make eco-unit`` runs the unit benches at 4, 8 and 16 lanes on the copy (15 runs). The selection bench's zero-word sweep at thresholds of 0 now also runs with driven candidates and expects no detection, where the bench of 1.0 expected all 64 zones. A further sweep puts one cell of power 2^0 to 2^31 into three zones of every four, leaves the fourth at zero, and expects 48 detections. On the RTL of 1.0 the patched bench prints ``zero words: 64 detections, expected 0``.
+
+The sign-off of 1.1 on RTL (bench, coverage and mutants) reached 764 of 768 lines and 291 of 293 branches, with the same lines and branches missed as in 1.0, and caught 30 of 30 mutants and 19 of 20 in control logic. The one survivor is that of 1.0, bit 6 of the zone pointer's increment (see Coverage and mutants). No mutant was drawn in the new logic, which is why the edits above were made by hand. The gate-level runs of the case on the ECO's netlists belong to the ECO's sign-off run and are not reported here.

@@ -575,12 +575,14 @@ module prach_tb;
   endfunction
 
   initial begin : driver
+    string cases;
     string folder;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("error: no +test=NAME given");
       finish("BENCH FAIL: no test");
     end
-    folder = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    folder = {cases, "/", test_name};
     foreach (stimulus[index]) stimulus[index] = {KIND_END, 132'h0};
     foreach (expected[index]) expected[index] = {EXPECT_END, 68'h0};
     $readmemh({folder, "/stimulus.hex"}, stimulus);

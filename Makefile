@@ -10,6 +10,9 @@ test:
 
 test-function:
 	signoff run signoff/prach.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+	$(MAKE) --no-print-directory eco-copy
+	signoff run signoff/prach_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco1
+	$(MAKE) --no-print-directory eco-model-test eco-unit eco-case-on-10
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-fault
 	$(MAKE) --no-print-directory bench-long bench-long-fault
 
@@ -33,7 +36,10 @@ cases:
 NUM_CORES := 8
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/prach/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/prach/base
+# the own checks of a release run their tool sessions in its flow variant, so
+# that the logs of 1.0 and 1.1 stay apart
+LOG_VARIANT ?= base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/prach/$(LOG_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/prach/base
 
 # ORFS stages run one at a time, also under make -j
@@ -43,7 +49,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFLQ* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=$(LOG_VARIANT)
 
 .PHONY: synth floorplan place place-report ci-flow flow-checks flow-check-cases flow-clean
 
@@ -106,10 +112,15 @@ route-image:
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/6_final.png
 
 # hand-off views: GDS, abstract LEF, netlist, and per corner the Liberty model
-# and SPEF, each corner in a session of its own, and the SDC of each mode
+# and SPEF, each corner in a session of its own, and the SDC of each mode.
+# make views builds those of release 1.1 from the ECO's database, and
+# make views-1.0 those of release 1.0.
 VIEWS_DIR ?= $(FLOW_WORK)/views
-.PHONY: views-build
-views: views-build
+.PHONY: views-build views-1.0
+views: eco-views-build
+	$(MAKE) --no-print-directory check-views-eco
+
+views-1.0: views-build
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_DIR)
 
 views-build: gds
@@ -214,15 +225,31 @@ check-running-best-fault:
 	patch -p1 -s --batch --forward -d $(FAULTS)/running_best_fault -i $(CURDIR)/tests/faults/running_best_multicycle.patch
 	$(call expect_failure,$(MAKE) --no-print-directory check-running-best RB_SDCS=$(FAULTS)/running_best_fault/constraints/func.sdc RB_LOG=running_best_fault,$(FAULTS)/running_best_fault/check.log,running_best_multicycle,^RUNNING BEST FAIL: .*covers paths of the running-best register)
 
-# Sign-off from a clean checkout: the flow to GDS and the views, then the
-# signoff command and the project's own checks. It takes hours.
-SIGNOFF_JOBS ?= 8
+# Sign-off from a clean checkout: the flow to GDS and the views of 1.0, the
+# ECO and the views of 1.1, then for each release the signoff command and the
+# project's own checks. It takes hours.
+# The two releases are signed off side by side once the layout of 1.0 is
+# built, each with six jobs.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-checks
 signoff: views-build
+	$(MAKE) --no-print-directory -k -j2 signoff-1.0 signoff-1.1 GATE_JOBS=6
+
+signoff-1.0:
 	signoff run signoff/prach.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	echo "release 1.0 sign-off and own checks: exit status $$status"; \
+	exit $$status
+
+signoff-1.1:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-views-build
+	signoff run signoff/prach_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	status=$$?; \
+	$(MAKE) --no-print-directory signoff-checks-eco || status=1; \
+	echo "release 1.1 sign-off and own checks: exit status $$status"; \
 	exit $$status
 
 signoff-checks:
@@ -332,3 +359,7 @@ check-slvt-fault:
 	FAULT_ODB_IN=$(SLVT_ODB) FAULT_ODB_OUT=$(CHECKS)/slvt_fault/prach.odb \
 	  openroad -exit -no_init -no_splash -threads 3 tests/faults/slvt_swap.tcl > $(CHECKS)/slvt_fault/swap.log
 	$(call expect_failure,scripts/slvt_share.sh $(CHECKS)/slvt_fault/prach.odb $(CHECKS)/slvt_fault,$(CHECKS)/slvt_fault/check.log,slvt_swap,^SLVT SHARE FAIL: above)
+
+# release 1.1, made as an ECO on the database of 1.0
+include eco/function.mk
+include eco/eco1.mk

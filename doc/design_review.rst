@@ -118,3 +118,48 @@ Second review
      - medium
      - Discards and table status are assigned to sweeps in stream order and frozen at each sweep end.
      - ``sweeps`` (first occasion of the next sweep dropped during the last search; a bad table loaded after the last occasion)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 changes the detection rule so that a zone peak of zero power is never a detection. It is made as an ECO on the routed database of release 1.0, and its plan was reviewed in one round before work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With only the resynthesized netlist changed, the ECO's sign-off still names the design of 1.0, so the RTL comparison fails at ``det_valid`` with a zero peak and a zero threshold, gate simulation runs the expectations of 1.0 (16 valid zero-power entries in report 5 of ``extremes``) on the patched netlists, and bench, coverage and mutants judge 1.0's RTL.
+     - high
+     - The ECO's configuration (``signoff/prach_eco1.toml``) names its own design file for the patched copy's RTL, bench, cases and model, and repeats the macros, modes, inserted scan ports and gate bench.
+     - ``signoff run signoff/prach_eco1.toml``: bench, gatesim, coverage, mutants, equiv and rtl on the patched copy
+   * - E2
+     - The bench builds its case path from ``tests/cases``, so the patched bench reads the expected reports of 1.0 and ``extremes`` fails on RTL, both netlists and every mutant.
+     - high
+     - The case folder comes from the ``+cases`` argument (default ``tests/cases``), and the ECO's design file passes the copy's regenerated folder.
+     - the ECO's bench runs, and ``zero_power``, which fails on 1.0's RTL against the 1.1 model
+   * - E3
+     - Every own check defaults to 1.0's final database, parasitics, netlist and views, while the ECO's detailed route also moves neighbouring wires and clock trunks, so port-register skew and hold at FF would go unmeasured on 1.1.
+     - high
+     - ``make signoff`` runs every own check again on the ECO's database, parasitics, netlist and views, with the copy's bench and cases (``make signoff-checks-eco``).
+     - the ECO's run record, own-check table
+   * - E4
+     - The sign-off's DRC draws 78 of 390 windows by name and seed, so the ECO's run draws nearly the windows of 1.0, and a window around ``det_valid`` is drawn about one time in five.
+     - high
+     - The ECO's record lists the windows that hold its cells and rerouted nets and whether each was checked, with further draws under other seeds until each has been (``eco/eco1_windows.py``).
+     - the ECO's run record, DRC windows
+   * - E5
+     - The selection unit bench's zero-word sweep at a threshold of 0 expects all 64 zones to detect, and the model test of the zero profile expects an entry, so both fail against the patched RTL and model.
+     - medium
+     - The patches cover the unit benches and the model tests, and the documents give both rules with their releases.
+     - ``make eco-unit`` and ``make eco-model-test`` on the patched copy
+   * - E6
+     - Every sub-array at (1, 1) on every delay gives a noise sum of 2,048, so with s of 12 or more the threshold is 0, and aligned weights give a power of 2. Release 1.1 still reports 64 valid entries of power 2.
+     - medium
+     - No change. The threshold is the configuration's choice of s for the signal level, and a floor would change detection for every weak profile. The interface states the limit.
+     - ``zero_power`` (the weak profile at s of 12, expecting its 64 entries)

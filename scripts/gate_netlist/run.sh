@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/gate_netlist/run.sh NETLIST [OUT_DIR] [RUN...]
-# Runs the gate bench on a netlist, with every run of design.json or the named ones.
+# Runs the gate bench on a netlist, with every run of the design file or the named
+# ones. GATE_DESIGN names the design file (design.json) and GATE_BENCH the folder
+# of the benches (tb).
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,29 +16,31 @@ netlist=$1
 out=${2:-build/checks/gate_netlist}
 shift $(( $# >= 2 ? 2 : 1 ))
 jobs=${GATE_JOBS:-10}
+design=${GATE_DESIGN:-design.json}
+bench_dir=${GATE_BENCH:-tb}
 
 for tool in python3 verilator timeout xargs; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 [[ -f $netlist ]] || fail "$netlist is missing"
 models="sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv"
-bench="tb/prach_tb.sv tb/prach_gate_probe.sv tb/prach_gate_tb.sv"
+bench="$bench_dir/prach_tb.sv $bench_dir/prach_gate_probe.sv $bench_dir/prach_gate_tb.sv"
 for file in $models $bench; do
   [[ -f $file ]] || fail "$file is missing"
 done
 
 rm -rf "$out"
 mkdir -p "$out"
-echo "gates: netlist $netlist"
+echo "gates: netlist $netlist, bench $bench_dir, runs of $design"
 
 timeout 120 python3 scripts/scan_shift/prepare.py --models "$netlist" "$out" || fail "no cell models for $netlist"
 
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$out/runs.all" \
-  || fail "design.json could not be read"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" > "$out/runs.all" \
+  || fail "$design could not be read"
 if [[ $# -gt 0 ]]; then
   : > "$out/runs.txt"
   for name in "$@"; do
-    grep -x -- "+test=$name" "$out/runs.all" >> "$out/runs.txt" || fail "no run +test=$name in design.json"
+    grep -E -- "^\+test=$name( \+cases=[^ ]*)?$" "$out/runs.all" >> "$out/runs.txt" || fail "no run +test=$name in $design"
   done
 else
   cp "$out/runs.all" "$out/runs.txt"
@@ -51,7 +55,7 @@ timeout 2400 verilator --binary --timing -Wno-fatal -j "$jobs" --top-module prac
 run_one() {
   args=$1
   out=$2
-  name=$(echo "${args//+/}" | tr ' ' ',')
+  name=$(echo "${args//+/}" | tr ' /' ',_')
   log="$out/$name.log"
   # shellcheck disable=SC2086
   timeout 3600 "$out/obj/prach_gate_tb" $args +period_ns=0.8138 > "$log" 2>&1

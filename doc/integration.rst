@@ -231,3 +231,10 @@ Static IR drop
 The drops of the levels add: a cell in the block sees the drop of the SoC grid down to the M9 straps plus the drop of the block grid below them. The block's share of the SoC's budget is 3% per rail (21 mV at 0.7 V), measured with the block fed at its M9 straps and the power above. The SoC grid must keep the drop at the M9 straps within the SoC's budget less that share.
 
 The sign-off measured 1.78% on VDD and 1.83% on VSS in r08 (12.5 and 12.8 mV, at the register file), with the macros at the powers above. The grid of r06, with half as many straps on M5, M8 and M9, had measured 5.42% and 5.08%. Drops add across the levels, so these figures are the block's share, and the SoC's grid and bumps come on top of them.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the detection rule (Interface, Detection) and was made as an ECO on the routed database of 1.0, so outline, pins, supply straps, scan chains, clock tree cells and every cell of 1.0 stay where they were. ``make views`` builds the views of 1.1 from the ECO's database into ``build/flow/views_eco1``, and ``make views-1.0`` those of 1.0. An instance of either release fits the same place in the floorplan.
+
+The ECO added twelve cells beside ``u_select.det_valid`` and rerouted 97 nets, the clock trunk and root nets among them, so the clock arrivals moved by a fraction of a picosecond. In r12 the mean flip-flop arrival was 394.8 ps at SS and 258.2 ps at FF, against 394.3 and 257.7 ps in r08, the port registers lay within 20.0 ps of it, and the worst hold slack at FF on the block's internal paths was 7.2 ps, as in 1.0. The top should be timed with the views of the release that it instantiates.

@@ -323,4 +323,4 @@ Each edit below of the new logic in ``prach_select`` was made in a copy of the 1
 
 ``make eco-unit`` runs the unit benches at 4, 8 and 16 lanes on the copy (15 runs). The selection bench's zero-word sweep at thresholds of 0 now also runs with driven candidates and expects no detection, where the bench of 1.0 expected all 64 zones. A further sweep puts one cell of power 2^0 to 2^31 into three zones of every four, leaves the fourth at zero, and expects 48 detections. On the RTL of 1.0 the patched bench prints ``zero words: 64 detections, expected 0``.
 
-The sign-off of 1.1 on RTL (bench, coverage and mutants) reached 764 of 768 lines and 291 of 293 branches, with the same lines and branches missed as in 1.0, and caught 30 of 30 mutants and 19 of 20 in control logic. The one survivor is that of 1.0, bit 6 of the zone pointer's increment (see Coverage and mutants). No mutant was drawn in the new logic, which is why the edits above were made by hand. The gate-level runs of the case on the ECO's netlists belong to the ECO's sign-off run and are not reported here.
+The sign-off of 1.1 on RTL (bench, coverage and mutants) reached 764 of 768 lines and 291 of 293 branches, with the same lines and branches missed as in 1.0, and caught 30 of 30 mutants and 19 of 20 in control logic. The one survivor is that of 1.0, bit 6 of the zone pointer's increment (see Coverage and mutants). No mutant was drawn in the new logic, which is why the edits above were made by hand. In r12 the sign-off of 1.1 ran all eleven runs on the resynthesized netlist and on the ECO's final netlist (gatesim), and ``make check-gates-netlist-eco`` ran them through the gate bench on the ECO's final netlist. Every run passed, and the gate bench failed on its planted fault.

@@ -86,7 +86,12 @@ def tiles(box, width, height):
 
 
 def drawn_windows(folder, width, height):
-    """The window of each clipped GDS: the one that holds the most small shapes."""
+    """The window of each clipped GDS.
+
+    A clipped GDS holds every shape that touches its window and a margin, so
+    shapes of the neighbouring windows lie in thin strips along its edges. The
+    window is the one over which the small shapes spread the farthest.
+    """
     found = {}
     files = glob.glob(os.path.join(folder, "window*.gds"))
     if not files:
@@ -97,19 +102,24 @@ def drawn_windows(folder, width, height):
         layout = kdb.Layout()
         layout.read(path)
         top = layout.top_cell()
-        counts = {}
+        spans = {}
         for layer in layout.layer_indexes():
             shapes = top.begin_shapes_rec(layer)
             while not shapes.at_end():
                 box = shapes.shape().bbox().transformed(shapes.trans())
                 if box.width() * layout.dbu < 2 and box.height() * layout.dbu < 2:
-                    centre = box.center()
-                    tile = (int(centre.x * layout.dbu // step_x), int(centre.y * layout.dbu // step_y))
-                    counts[tile] = counts.get(tile, 0) + 1
+                    x = box.center().x * layout.dbu
+                    y = box.center().y * layout.dbu
+                    tile = (int(x // step_x), int(y // step_y))
+                    span = spans.setdefault(tile, [x, y, x, y])
+                    span[0] = min(span[0], x)
+                    span[1] = min(span[1], y)
+                    span[2] = max(span[2], x)
+                    span[3] = max(span[3], y)
                 shapes.next()
-        if not counts:
+        if not spans:
             fail(f"{path} holds no small shape to place it by")
-        tile = max(counts, key=counts.get)
+        tile = max(spans, key=lambda key: (spans[key][2] - spans[key][0]) * (spans[key][3] - spans[key][1]))
         if tile in found:
             fail(f"{path} and {found[tile]} both lie in window column {tile[0]} row {tile[1]}")
         found[tile] = os.path.basename(path)

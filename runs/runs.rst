@@ -138,3 +138,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; 0 deck
      - 8,060
      - r11-gate-netlist-signoff.rst
+   * - r12
+     - 024ead1 (ECO of release 1.1 on the database of r11)
+     - 4
+     - ECO edit, detailed route and fill, GDS, full sign-off of ``prach_eco1`` (PASS, a first attempt stopped on a name clash)
+     - +16.6 (func); +1,767 (shift)
+     - 0
+     - +7.2 (FF)
+     - n/a
+     - 0 router; 0 deck
+     - 8,061
+     - r12-eco1.rst

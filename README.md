@@ -34,8 +34,31 @@ Open, and known limits of what was checked:
 - The SRAM and register file views are abstract and typical only, so every timing, power and IR figure that involves them is an estimate.
 - The sign-off's DRC runs the deck on a sample of the die's windows (78 of 390, the same windows in r08 to r11). Two more draws on the same layout also passed, but the layout has not been checked in every window.
 - The sign-off's equivalence check compares the netlists with `scan_en` at 0 and leaves the scan outputs out. The scan chains are checked by the project's own shift simulation.
-- The flow has no post-route ECO stage, since the routed design meets every limit without one.
 - The gate bench runs on the final netlist (`make check-gates-netlist`) but not on the synthesized one, and some idle states of the clock gates are not checked (idle stretches under random backpressure, more than one search queued behind a held report). The Verification document lists them with the cycles that each bound leaves unseen.
+
+## Release 1.1
+
+Release 1.1 changes one rule: a zone whose peak power is zero (after the four dropped bits) is no longer a detection, even against a threshold of zero, so an all-zero occasion leaves the report empty instead of filling it with entries of power 0. The noise sum, threshold, tie rules, table replacement, report format and ports are those of 1.0. Both rules are in the Interface document (Detection).
+
+The change is an ECO on the final database of 1.0, whose RTL, constraints and flow are not edited, so `make` still rebuilds 1.0 exactly. `eco/` holds the RTL, model, model-test, case and unit-bench patches, which `make eco-copy` applies to a copy in `build/eco1`, and the ECO's scripts: `eco1_edit.tcl` adds an OR of the zone peak's 32 power bits and an AND ahead of `det_valid` (twelve cells beside the flag, every cell of 1.0 locked), `eco1_route.tcl` reroutes and `eco1_fill.tcl` refills, and the flow's final report and GDS then run in the variant `eco1`. `signoff/prach_eco1.toml` signs it off with the same limits, its own design file for the copy, a frozen table against 1.0's database, and goals on cells added, moved and removed.
+
+Run r12 (`runs/r12-eco1.rst`) made the ECO in the working build and gave SIGNOFF PASS for `prach_eco1`, with every own check passing on the ECO's database. Release 1.1 is **not yet signed off from a clean checkout**: that run (`make signoff`, both releases) has not finished, and no commit is named as release 1.1.
+
+| Target | Specification | 1.0 (r08 to r11) | 1.1 (r12) |
+|---|---|---|---|
+| setup, func at SS | 813.8 ps | +16.6 ps | +16.6 ps |
+| hold, func at SS and FF | 8 ps uncertainty | +14.9 ps, +7.2 ps | +14.8 ps, +7.2 ps |
+| shift setup at SS | 5 ns | +1,768 ps | +1,767 ps |
+| detection flag setup at SS | single cycle | +85.7 ps | +61.5 ps |
+| ECO cells added, moved, removed | at most 40, 0, 0 | n/a | 12, 0, 0 |
+| nets rerouted | | n/a | 97 |
+| port registers to mean clock arrival | 30 ps | 19.8 ps | 20.0 ps |
+| static IR drop | 3% per rail | 1.78% VDD, 1.83% VSS | 1.78% VDD, 1.83% VSS |
+| DRC, LVS | no rule beyond a stock block's; clean | 0, clean | 0, clean (134 windows hold the ECO, 36 checked) |
+| power, workload at TT | | 65.55 mW | 65.55 mW |
+| occasion bound | 17,792 cycles | 17,442 | 17,442 |
+
+Open for 1.1: the clean-checkout sign-off and release run, and DRC in the windows that hold the ECO's rerouted nets but were not drawn (98 of 134 after the sign-off's own draw).
 
 ## Release 1.0
 
@@ -54,9 +77,12 @@ The tools the project needs are installed on the build machine: OpenROAD-flow-sc
 | `make bench-long`, `make bench-long-fault` | the long run (a sweep of 255 searched occasions and 65,538 reports, past the sweep number's wrap), which the sign-off command's runs leave out, and its two planted RTL faults that must fail it |
 | `make cases` | rebuilds the bench's cases from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, into `build/flow` |
-| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, then `make check-views`, which holds them to the block |
-| `make signoff` | everything from a clean tree to GDS, then `signoff run` and the project's own checks |
-| `signoff run signoff/prach.toml --release` | the release bars, after `make signoff` |
+| `make views`, `make views-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode of release 1.1 (from the ECO's database) or 1.0, then the views check, which holds them to the block |
+| `make signoff` | everything from a clean tree to GDS for release 1.0, the ECO of release 1.1, then for each `signoff run` and the project's own checks |
+| `signoff run signoff/prach.toml --release`, `signoff run signoff/prach_eco1.toml --release` | the release bars, after `make signoff` |
+| `make eco-copy`, `make eco-model-test`, `make eco-unit`, `make eco-case-on-10` | the patched copy of release 1.1, its model tests and unit benches, and its new case on the RTL of 1.0, which must fail |
+| `make eco-synth`, `make eco-edit`, `make eco-route`, `make eco-fill`, `make eco-final` | the ECO's stages, each saved as a database in `build/flow/results/asap7/prach/eco1` |
+| `make eco-timing`, `make eco-windows`, `make signoff-checks-eco` | timing of both releases per mode and corner with the detection flag's slack, the DRC windows that hold the ECO, and every own check on the ECO's database |
 | `make check-reset-x`, `make check-scan`, `make check-slvt`, `make check-clock-skew`, `make check-running-best`, `make check-views`, `make check-gates-netlist` | the four-state reset check, the scan shift simulation, the SLVT share, clock skew and insertion per mode and corner, the running-best register's routed slack, the views against the block, and the gate bench on the final netlist; each has a `-fault` target that must fail |
 
 `build/` holds every generated file and can be a link to a cache outside the checkout.

@@ -153,4 +153,8 @@ Own checks on the ECO's database
 DRC windows
 -----------
 
-The deck ran on 78 of the 390 windows. 134 windows hold the ECO's new cells or the wires of its rerouted nets, most of them along the clock nets. The window with the twelve new cells (column 36, row 4) was checked in the sign-off run, and 36 of the 134 were checked in all.
+The deck runs on 78 of the 390 windows (39 columns by 10 rows of 9.79 x 9.86 um), drawn by the sign-off. ``make eco-windows`` (``eco/eco1_windows.py``) lists the windows that hold the ECO's new cells or the wires of its rerouted nets, from the DEF of both releases, and finds which of them each run's clipped GDS files cover. 134 windows hold the ECO, most of them only along the rerouted clock nets. The window with the twelve new cells (column 36, row 4) was checked in the sign-off run, and so were 36 of the 134.
+
+Further draws ran on the same layout with ``signoff run signoff/prach_eco1.toml --only drc --seed N`` for N from 2 to 18, each on 78 windows, and every one passed with no marker beyond the stock rules. After all 18 draws, 111 of the 134 windows had been checked. The 23 that were not each hold one to three rerouted nets and no new cell: nine in the north-west strip above the correlation buffer (columns 0 to 7, rows 8 and 9, along the clock trunk), and 14 over or beside the buffer's SRAMs (columns 13 to 22). The draws reach these windows rarely, and the layout is not checked there. ``runs/r12-drc-windows.txt`` lists every window with the runs that checked it.
+
+The script failed as it should while windows were unchecked (98 of 134 after the first draw), and once on its own input: its first rule placed each clipped GDS in the window with the most small shapes, and two files of seed 2 then landed in one window (column 19, row 7). A GDS holds whole cells that touch its window's margin, so a sparse window over an SRAM lost to the standard cells of its neighbour. It now places each file in the window over which its small shapes spread the farthest, and every draw gives 78 distinct windows.

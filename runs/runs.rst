@@ -149,3 +149,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; 0 deck
      - 8,061
      - r12-eco1.rst
+   * - r13
+     - 79c937c
+     - 4
+     - GDS of 1.0 and the ECO of 1.1 from a clean checkout, full sign-off of both (PASS), release bars of 1.1 (PASS)
+     - +16.6 (func); +1,767 (shift)
+     - 0
+     - +7.2 (FF)
+     - n/a
+     - 0 router; 0 deck
+     - 8,060 and 8,061
+     - r13-release-1.1.rst

@@ -8,7 +8,7 @@ The picture is the routed block: the correlation buffer's four SRAM pairs on the
 
 ## Status
 
-The design is **signed off**. `make signoff` from a clean checkout of commit 4e58f70 (run r08, RTL of 8c1b571) rebuilt the block to GDS and gave SIGNOFF PASS, and every one of the project's own checks passed on the final database. `runs/signoff.csv` holds that run's figures, and `signoff/pending` is empty. Release 1.0 was signed off again from a clean checkout (r09, below) with the same layout and figures. The latest sign-off is r11, from a clean checkout of commit b45d134, which added searches behind a held report to the gate bench and runs the gate bench on the final netlist: SIGNOFF PASS with all ten bench runs on RTL and both netlists, every own check passing (the gate bench on the final netlist among them), and the same layout and figures. The figures below are those of r08, which r09, r10 and r11 repeated exactly.
+Releases 1.0 and 1.1 are **signed off**. The latest sign-off is r13, from a clean checkout of commit 79c937c (release 1.1): `make signoff` rebuilt 1.0 to GDS and made the ECO of 1.1 on its database, gave SIGNOFF PASS for both configurations (`signoff/prach.toml` and `signoff/prach_eco1.toml`), and every one of the project's own checks passed on both databases. Release 1.0 was first signed off in r08 (commit 4e58f70, RTL of 8c1b571) and again in r09 (its release run), r10 and r11, all with the same layout. The table below gives the figures of 1.0 from r08, which r09 to r11 and r13 repeated exactly, and the release 1.1 section gives those of 1.1. `runs/signoff.csv` holds the recorded figures of both configurations, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,9 +42,9 @@ Release 1.1 changes one rule: a zone whose peak power is zero (after the four dr
 
 The change is an ECO on the final database of 1.0, whose RTL, constraints and flow are not edited, so `make` still rebuilds 1.0 exactly. `eco/` holds the RTL, model, model-test, case and unit-bench patches, which `make eco-copy` applies to a copy in `build/eco1`, and the ECO's scripts: `eco1_edit.tcl` adds an OR of the zone peak's 32 power bits and an AND ahead of `det_valid` (twelve cells beside the flag, every cell of 1.0 locked), `eco1_route.tcl` reroutes and `eco1_fill.tcl` refills, and the flow's final report and GDS then run in the variant `eco1`. `signoff/prach_eco1.toml` signs it off with the same limits, its own design file for the copy, a frozen table against 1.0's database, and goals on cells added, moved and removed.
 
-Run r12 (`runs/r12-eco1.rst`) made the ECO in the working build and gave SIGNOFF PASS for `prach_eco1`, with every own check passing on the ECO's database. Release 1.1 is **not yet signed off from a clean checkout**: that run (`make signoff`, both releases) has not finished, and no commit is named as release 1.1.
+Release 1.1 is commit 79c937c, and it is **signed off**. Run r12 (`runs/r12-eco1.rst`) made the ECO in the working build and recorded its figures. Run r13 (`runs/r13-release-1.1.rst`) ran `make signoff` from a clean checkout of 79c937c: it rebuilt 1.0 with the layout of r08 to r11 and the ECO with the layout of r12, gave SIGNOFF PASS for `prach` (30 checks) and for `prach_eco1` (31 checks, the record among them), and every own check passed on both databases. `signoff run signoff/prach_eco1.toml --release` on that build then gave SIGNOFF PASS. The hand-off views of 1.1 are built by `make views` into `build/flow/views_eco1` and are not committed.
 
-| Target | Specification | 1.0 (r08 to r11) | 1.1 (r12) |
+| Target | Specification | 1.0 (r08 to r11, r13) | 1.1 (r12, r13) |
 |---|---|---|---|
 | setup, func at SS | 813.8 ps | +16.6 ps | +16.6 ps |
 | hold, func at SS and FF | 8 ps uncertainty | +14.9 ps, +7.2 ps | +14.8 ps, +7.2 ps |
@@ -54,17 +54,21 @@ Run r12 (`runs/r12-eco1.rst`) made the ECO in the working build and gave SIGNOFF
 | nets rerouted | | n/a | 97 |
 | port registers to mean clock arrival | 30 ps | 19.8 ps | 20.0 ps |
 | static IR drop | 3% per rail | 1.78% VDD, 1.83% VSS | 1.78% VDD, 1.83% VSS |
-| DRC, LVS | no rule beyond a stock block's; clean | 0, clean | 0, clean (134 windows hold the ECO, 36 checked) |
+| DRC, LVS | no rule beyond a stock block's; clean | 0, clean | 0, clean (134 windows hold the ECO, 111 checked in 18 draws) |
 | power, workload at TT | | 65.55 mW | 65.55 mW |
 | occasion bound | 17,792 cycles | 17,442 | 17,442 |
 
-Open for 1.1: the clean-checkout sign-off and release run, and DRC in the windows that hold the ECO's rerouted nets but were not drawn (98 of 134 after the sign-off's own draw).
+Open for 1.1, and known limits of what was checked:
+
+- The sign-off's DRC draws a sample of windows. 134 windows hold the ECO's new cells or the wires of its rerouted nets. The window with the new cells was checked in every full run. Eighteen draws (the sign-off's own and seeds 2 to 18, all passing) checked 111 of the 134, and 23 windows that hold only one to three rerouted nets each, mostly clock wires, were never drawn. The r12 record lists them.
+- The detailed router rerouted 97 nets where 45 were edited: 40 clock nets (every one with a non-default rule) and 13 signal nets moved as well. The clock tree's cells, places and sinks are unchanged, and the skew, hold and port-register checks were run again on the new wires.
+- The limits listed above for 1.0 hold for 1.1 too.
 
 ## Release 1.0
 
 Release 1.0 is commit cc028a6. It contains the RTL of commit 8c1b571 at `LANES` = 4, the testbench and gate bench, the constraints of both modes, the flow and its hooks (synthesis, scan, floorplan, power grid, placement, clock tree, routing), the view scripts, the project's own checks, the documents and the run records through r08. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are not committed: `make signoff` builds them into `build/flow/views`.
 
-On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section, one more planted fault for the views check (a fast model written with both corners loaded), a leakage line in the timing reports, the long and idle runs of the testbench with their case records (signed off in r10), and the gate bench's checks behind held reports and on the final netlist (signed off in r11), and change nothing that the views or the layout are built from. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
+On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section, one more planted fault for the views check (a fast model written with both corners loaded), a leakage line in the timing reports, the long and idle runs of the testbench with their case records (signed off in r10), and the gate bench's checks behind held reports and on the final netlist (signed off in r11), and change nothing that the views or the layout are built from. The commits of release 1.1 add the ECO, its patches and its checks, and change the Makefile's targets but not the flow of 1.0: r13 rebuilt the layout of 1.0 with the same DEF checksum. `make views-1.0` builds the views of 1.0. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
 
 ## Using it
 
@@ -72,7 +76,7 @@ The tools the project needs are installed on the build machine: OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutants checks, the long run with its faults, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's own checks, each with the fault that must fail it |
+| `make test` | the CI test: sign-off's lock, design, bench, coverage and mutants checks, the bench of release 1.1 on its patched copy with its model tests, unit benches and the new case on the RTL of 1.0, the long run with its faults, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's own checks, each with the fault that must fail it |
 | `make bench` | the testbench on the RTL |
 | `make bench-long`, `make bench-long-fault` | the long run (a sweep of 255 searched occasions and 65,538 reports, past the sweep number's wrap), which the sign-off command's runs leave out, and its two planted RTL faults that must fail it |
 | `make cases` | rebuilds the bench's cases from the reference model |

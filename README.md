@@ -60,7 +60,7 @@ Release 1.1 is commit 79c937c, and it is **signed off**. Run r12 (`runs/r12-eco1
 
 Open for 1.1, and known limits of what was checked:
 
-- The sign-off's DRC draws a sample of windows. 134 windows hold the ECO's new cells or the wires of its rerouted nets. The window with the new cells was checked in every full run. Eighteen draws (the sign-off's own and seeds 2 to 18, all passing) checked 111 of the 134, and 23 windows that hold only one to three rerouted nets each, mostly clock wires, were never drawn. The r12 record lists them.
+- The sign-off's DRC draws a sample of windows. 134 windows hold the ECO's new cells or the wires of its rerouted nets. The window with the new cells was checked in both full sign-off runs (r12 and r13, which draw the same windows) and in four of the further draws. Eighteen draws (the sign-off's own and seeds 2 to 18, all passing) checked 111 of the 134, and 23 windows that hold only one to three rerouted nets each, mostly clock wires, were never drawn. The r12 record lists them.
 - The detailed router rerouted 97 nets where 45 were edited: 40 clock nets (every one with a non-default rule) and 13 signal nets moved as well. The clock tree's cells, places and sinks are unchanged, and the skew, hold and port-register checks were run again on the new wires.
 - The limits listed above for 1.0 hold for 1.1 too.
 

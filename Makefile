@@ -229,29 +229,35 @@ check-running-best-fault:
 	$(call expect_failure,$(MAKE) --no-print-directory check-running-best RB_SDCS=$(FAULTS)/running_best_fault/constraints/func.sdc RB_LOG=running_best_fault,$(FAULTS)/running_best_fault/check.log,running_best_multicycle,^RUNNING BEST FAIL: .*covers paths of the running-best register)
 
 # Sign-off from a clean checkout of the three releases. It takes hours. The
-# layouts of 1.0 and 1.2 run side by side to global routing, and the detailed
-# routes (about 24 GB each) one at a time: 1.0's, then 1.2's beside the
-# sign-off of 1.0, then the ECO of 1.1, which 1.2's frozen table reads. 1.1
-# and 1.2 are then signed off side by side, each with six jobs.
+# layouts of 1.0 and 1.2 run side by side to global routing, and the whole-
+# block detailed routes (about 24 GB each) one at a time: 1.0's, then the ECO
+# of 1.1 right after it, so that the sign-offs of 1.0 and 1.1 (one after the
+# other) overlap the route and the stage after routing of 1.2. 1.2's frozen
+# table reads 1.1's final database, which is then built. 1.2 is signed off
+# last.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-checks grt-1.0 layouts-1.1-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.0-1.1 signoff-checks grt-1.0
 signoff:
 	$(MAKE) --no-print-directory -j2 grt-1.0 lp-grt
 	$(MAKE) --no-print-directory views-build
-	$(MAKE) --no-print-directory -k -j2 signoff-1.0 layouts-1.1-1.2 GATE_JOBS=6; \
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-views-build
+	$(MAKE) --no-print-directory -k -j2 signoff-1.0-1.1 lp-views-build GATE_JOBS=6; \
 	first=$$?; \
-	$(MAKE) --no-print-directory -k -j2 signoff-1.1 signoff-1.2 GATE_JOBS=6; \
+	$(MAKE) --no-print-directory signoff-1.2 GATE_JOBS=6; \
 	second=$$?; \
 	test $$first = 0 && test $$second = 0
 
 grt-1.0:
 	$(ORFS) 5_1_grt
 
-layouts-1.1-1.2:
-	$(MAKE) --no-print-directory lp-views-build
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory eco-views-build
+signoff-1.0-1.1:
+	$(MAKE) --no-print-directory signoff-1.0; \
+	first=$$?; \
+	$(MAKE) --no-print-directory signoff-1.1; \
+	second=$$?; \
+	test $$first = 0 && test $$second = 0
 
 signoff-1.0:
 	signoff run signoff/prach.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \

@@ -213,3 +213,40 @@ Release 1.2 is a new layout of 1.1's function for lower power, with the outline,
      - low
      - No change. 30 ps is the specification's limit for the port budgets, and the insertion target holds the tree to 1.1's arrival. The figure is reported beside 1.1's.
      - ``make check-clock-skew-lp``
+
+Closing release 1.2 was reviewed in one more round, after run r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A tree fixed before routing can route late again: the placement estimate models clock wire on M5 and did not show the late egress branch, and a root trim fixed at one stage (fitted to lp2) moves the mean by 13 to 17 ps against a 10 ps window.
+     - high
+     - A candidate tree is adopted only after a routed, extracted trial. The stage after routing computes how many root stages to take out from the routed mean at SS and FF, and fails if no count lands within the window.
+     - The own clock checks (``make check-clock-skew-lp``, ``check-insertion-lp``, ``check-branches-lp``) on the routed trial and on the release run's database
+   * - Q2
+     - The tree and margin fixes need power that is nearly spent: lp5 was 0.16 mW under the power goal.
+     - high
+     - An overloaded branch is split into siblings of the leaves' size before any branch gets more drive, and the power of each tree and margin change is estimated before routing and kept under the goal.
+     - The power estimate in each run record, ``power_mw`` and ``make power-check-lp`` on the release run
+   * - Q3
+     - The stage after routing timed a layout that it then changed: nothing was extracted or timed after its reroute, and it read its constraints after the parasitics, so its hold at FF read 6.5 ps better than the sign-off's.
+     - high
+     - After each reroute the layout is extracted in a run of its own, timed a corner a session with the parasitics read before and after the constraints, judged against the goals, and given another hold round where only hold misses.
+     - The stage's timing runs beside the sign-off's figures in the run record, and the setup and hold goals of ``prach_lp``
+   * - Q4
+     - The three-release ``make signoff`` had no room for one failure in a six-hour landing.
+     - high
+     - The ECO of 1.1 runs right after 1.0's detailed route, so that the sign-offs of 1.0 and 1.1 overlap the layout of 1.2, and the run is aimed at five hours. Its time and peak memory are recorded.
+     - The release run from a clean checkout
+   * - Q5
+     - The corrected leakage target could pass an unexplained rise: lp5's 0.829 mW at SS against 1.1's 0.905 mW looked too small a saving, and lp4's estimate read 0.713 mW.
+     - low
+     - 1.2's leakage at SS is broken down by group and by threshold voltage beside 1.1's, each with its own workload activity and the count of pins without activity; the target is 1.1's own 0.905 mW.
+     - The leakage breakdown in run r16, and ``make power-check-lp`` on the release run

@@ -117,6 +117,8 @@ With the extraction moved to a run of its own (``flow/lp/extract.tcl``), whose S
 
 The hold still lost after routing is then repaired on the extracted design in the recovery stage, to a margin of 10 ps.
 
+``flow/lp/clock_trim.tcl`` is no longer in the tree. Its root trim went into the stage after routing, ``flow/lp/recover.tcl`` (since run r16 with the number of stages computed from the routed mean), its extraction into ``flow/lp/extract.tcl``, and its port-register moves were dropped, since they made the skew worse (above and in lp2).
+
 Pins
 ----
 

@@ -267,6 +267,28 @@ def main():
     print()
     print(f"standard-cell leakage: {leakage['standard'] * 1e3:.4f} mW at SS, {tt_leakage * 1e3:.4f} mW at TT")
 
+    # leakage at SS by group and by threshold voltage (the cell name's suffix)
+    leak_groups = collections.defaultdict(lambda: [0, 0.0])
+    leak_flavours = collections.defaultdict(lambda: [0, 0.0])
+    for row in leak_rows:
+        if row["cell"].startswith("fake"):
+            continue
+        value = float(row["leakage_w"])
+        entry = leak_groups[group_of(row["instance"], row["cell"], row["clock_driver"] == "1")]
+        entry[0] += 1
+        entry[1] += value
+        match = re.search(r"_(L|SL|R)$", row["cell"])
+        flavour = {"L": "LVT", "SL": "SLVT", "R": "RVT"}[match.group(1)] if match else "other"
+        entry = leak_flavours[flavour]
+        entry[0] += 1
+        entry[1] += value
+    print(f"{'leakage at SS by group':34s} {'cells':>6s} {'mW':>8s}")
+    for group in sorted(leak_groups):
+        print(f"{group:34s} {leak_groups[group][0]:6d} {leak_groups[group][1] * 1e3:8.4f}")
+    print(f"{'leakage at SS by threshold voltage':34s} {'cells':>6s} {'mW':>8s}")
+    for flavour in sorted(leak_flavours):
+        print(f"{flavour:34s} {leak_flavours[flavour][0]:6d} {leak_flavours[flavour][1] * 1e3:8.4f}")
+
     failures = []
     if args.clock_limit is not None and clock_network * 1e3 > args.clock_limit:
         failures.append(f"clock network {clock_network * 1e3:.3f} mW above {args.clock_limit} mW")

@@ -27,3 +27,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_
 export POST_CTS_TCL = $(LP_SCRIPTS)/cts_repair.tcl
 export LP_INSERTION_PS = 477.3
 export LP_ROOT_DELAY_CELL = BUFx6f_ASAP7_75t_L
+
+# Branches and leaves fixed in the clock tree step (cts_repair.tcl): at most
+# 8 buffer loads on a branch (routed lp5: up to 10 kept their leaves within
+# 12 ps, 11 to 19 spread 17 to 34 ps and ran up to 49.6 ps late), no
+# flip-flop on a branch net that spans more than a leaf cluster's diameter,
+# and leaves whose flip-flops see more than 50 ps of clock slew at the slow
+# corner on the placement estimate split in two
+export LP_BRANCH_MAX_LOADS = 8
+export LP_BRANCH_MAX_SPAN_UM = 60
+export LP_LEAF_MAX_SLEW_PS = 50
+
+# Setup margin of the repairs before routing. The stage after routing only
+# makes cells smaller, so the setup that 1.2 must keep (+16.6 ps at SS, 1.1's
+# figure) is bought here: lp4, repaired with 1.0's 10 ps margin, read
+# +17.5 ps at SS in that stage and +15.9 ps at the sign-off of lp5.
+export SETUP_SLACK_MARGIN = 20

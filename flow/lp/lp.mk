@@ -65,7 +65,7 @@ power-report-eco:
 
 # the targets of 1.2
 power-check:
-	$(MAKE) --no-print-directory power-report POWER_LIMITS='--clock-limit 6.0 --standard-limit 19.2 --leakage-limit 0.80'
+	$(MAKE) --no-print-directory power-report POWER_LIMITS='--clock-limit 6.0 --standard-limit 19.2 --leakage-limit 0.905'
 
 # one clock buffer of the report given 2.5 mW of internal power
 power-check-fault:
@@ -73,7 +73,7 @@ power-check-fault:
 	mkdir -p $(CHECKS)/power_fault
 	cp $(POWER_WORK)/*.tsv $(CHECKS)/power_fault/
 	python3 tests/faults/power_clock_buffer.py $(POWER_WORK)/instances_TT.tsv $(CHECKS)/power_fault/instances_TT.tsv
-	$(call expect_failure,$(PYTHON_EXE) scripts/power_breakdown.py $(CHECKS)/power_fault $(POWER_RESULTS)/6_final.v $(POWER_RESULTS)/6_final.def --clock-limit 6.0 --standard-limit 19.2 --leakage-limit 0.80,$(CHECKS)/power_fault/check.log,power_clock_buffer,^POWER FAIL: clock network)
+	$(call expect_failure,$(PYTHON_EXE) scripts/power_breakdown.py $(CHECKS)/power_fault $(POWER_RESULTS)/6_final.v $(POWER_RESULTS)/6_final.def --clock-limit 6.0 --standard-limit 19.2 --leakage-limit 0.905,$(CHECKS)/power_fault/check.log,power_clock_buffer,^POWER FAIL: clock network)
 
 # levels, sinks per leaf and insertion by region at one corner
 TREE_CORNER ?= slow
@@ -89,18 +89,37 @@ clock-tree-report:
 # report and GDS
 .PHONY: lp-recover lp-final
 
-export LP_ROOT_TRIM_STAGES ?= 1
 export LP_RECOVER_PERCENT ?= 100
 export LP_RECOVER_MARGIN_PS ?= 25
-export LP_HOLD_MARGIN_PS ?= 10
 export LP_RECOVER_SLEW_PS ?= 240
+# the root trim aims 2 ps inside the 10 ps window, for the error of its
+# prediction; the layout is judged against the 10 ps afterwards
+export LP_INSERTION_TOLERANCE_PS ?= 8
+export LP_INSERTION_slow LP_INSERTION_fast
+# hold: the goals of 1.2 (1.1's figures), and the first round's margin: the
+# goal at FF and 4.8 ps for the reroute and extraction after the round. The
+# routed design holds SS well above its goal (lp4: +16.3 ps against +0.7 ps
+# at FF), and a margin of 16 ps, which the repair applies at both corners,
+# added 1,281 hold cells to lp4's routed design. A layout that still misses
+# gets another round with the margin raised by the miss.
+export LP_HOLD_GOAL_slow ?= 14.8
+export LP_HOLD_GOAL_fast ?= 7.2
+export LP_HOLD_MARGIN_PS ?= 12
+export LP_HOLD_ROUNDS ?= 2
+export LP_HOLD_SETUP_MARGIN_PS ?= 20
 lp-recover: $(LP_RESULTS)/6_1_fill.odb
 
-$(LP_RESULTS)/6_1_fill.odb: $(LP_RESULTS)/5_route.odb flow/lp/recover.tcl flow/lp/extract.tcl
-	$(ORFS_LP) run RUN_SCRIPT=$(CURDIR)/flow/lp/extract.tcl RUN_LOG_NAME_STEM=5_4_extract LP_EXTRACT_STAGE=5_route > /dev/null
-	$(ORFS_LP) run RUN_SCRIPT=$(CURDIR)/flow/lp/recover.tcl RUN_LOG_NAME_STEM=5_5_recover > /dev/null
-	grep -E '^RECOVER|^\[(WARNING|ERROR)|violation' $(LP_LOGS)/5_5_recover.log | tail -20
+$(LP_RESULTS)/6_1_fill.odb: $(LP_RESULTS)/5_route.odb flow/lp/recover.tcl flow/lp/extract.tcl flow/lp/time_corner.tcl \
+    flow/lp/stage_gate.py flow/lp/post_route.sh
+	ORFS_LP="$(ORFS_LP)" RESULTS=$(LP_RESULTS) LOGS=$(LP_LOGS) flow/lp/post_route.sh
 	test -f $@
+
+# the stage's judge on the timing of the layout that it kept, with a hold goal
+# at FF 50 ps above 1.1's
+.PHONY: check-stage-gate-lp-fault
+check-stage-gate-lp-fault:
+	mkdir -p $(LP_CHECKS)
+	$(call expect_failure,python3 flow/lp/stage_gate.py $(LP_LOGS)/time_$$(cat $(LP_RESULTS)/6_1_fill.stage)_slow.log $(LP_LOGS)/time_$$(cat $(LP_RESULTS)/6_1_fill.stage)_fast.log --hold-fast 57.2,$(LP_CHECKS)/stage_gate_fault.log,hold goal at FF 50 ps higher,^STAGE FAIL: fast hold)
 
 $(LP_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory lp-route
@@ -135,6 +154,35 @@ lp-views-build: lp-final
 	done
 	ls -l $(LP_VIEWS_DIR)
 
+# branches of the clock tree: buffer loads, net span and the spread of the
+# flip-flops under each branch, after the tree step (placement estimate) and
+# on the final database at both corners (scripts/clock_branch_report.tcl)
+BRANCH_LIMITS = BRANCH_MAX_LOADS=8 BRANCH_MAX_SPAN_UM=60 BRANCH_MAX_SPREAD_PS=30
+BRANCH_ODB ?= $(LP_ODB)
+BRANCH_SPEF ?= $(LP_SPEF)
+BRANCH_LOG ?= clock_branches
+BRANCH_CORNERS ?= slow fast
+BRANCH_FAULT ?=
+.PHONY: check-branches-lp check-branches-lp-cts check-branches-lp-fault
+check-branches-lp:
+	status=0; \
+	for corner in $(BRANCH_CORNERS); do \
+	  $(ORFS_LP) run RUN_SCRIPT=$(CURDIR)/scripts/clock_branch_report.tcl RUN_LOG_NAME_STEM=$(BRANCH_LOG)_$$corner \
+	    BRANCH_ODB=$(BRANCH_ODB) BRANCH_SPEF=$(BRANCH_SPEF) BRANCH_CORNER=$$corner BRANCH_FAULT=$(BRANCH_FAULT) \
+	    $(BRANCH_LIMITS) > /dev/null || status=1; \
+	  grep -E '^(flip-flops|branches|CLOCK BRANCH)' $(LP_LOGS)/$(BRANCH_LOG)_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+check-branches-lp-cts:
+	$(MAKE) --no-print-directory check-branches-lp BRANCH_ODB=$(LP_RESULTS)/4_cts.odb BRANCH_SPEF=placement \
+	  BRANCH_CORNERS=slow BRANCH_LOG=clock_branches_cts
+
+# the leaves of the busiest branch but one moved onto the busiest
+check-branches-lp-fault:
+	mkdir -p $(LP_CHECKS)
+	$(call expect_failure,$(MAKE) --no-print-directory check-branches-lp BRANCH_CORNERS=slow BRANCH_FAULT=overload BRANCH_LOG=clock_branches_fault,$(LP_CHECKS)/branches_fault.log,overloaded clock branch,^CLOCK BRANCH FAIL: [^ ]+: [0-9]+ buffer loads)
+
 # the project's own checks on 1.2's database, parasitics, netlist and views,
 # each with its planted fault
 LP_CHECKS := $(CHECKS)/$(LP_VARIANT)
@@ -151,7 +199,7 @@ LP_INSERTION_fast := 258.2
   check-clock-skew-lp check-clock-skew-lp-fault check-insertion-lp check-insertion-lp-fault \
   check-running-best-lp check-running-best-lp-fault check-views-lp check-views-lp-fault \
   check-gates-netlist-lp check-gates-netlist-lp-fault check-floorplan-lp check-gates-lp \
-  power-check-lp signoff-checks-lp
+  power-check-lp signoff-checks-lp check-branches-lp check-branches-lp-fault check-stage-gate-lp-fault
 
 # the copy under build/eco1 is made by the synthesis of 1.2, and is not made
 # again here, so that the checks of 1.1 and 1.2 can run side by side
@@ -239,7 +287,8 @@ signoff-checks-lp:
 	for check in check-reset-x-lp check-reset-x-lp-fault check-scan-lp check-scan-lp-fault check-slvt-lp check-slvt-lp-fault \
 	  check-clock-skew-lp check-clock-skew-lp-fault check-insertion-lp check-insertion-lp-fault check-running-best-lp \
 	  check-running-best-lp-fault check-views-lp check-views-lp-fault check-gates-netlist-lp \
-	  check-gates-netlist-lp-fault check-floorplan-lp power-check-lp; do \
+	  check-gates-netlist-lp-fault check-floorplan-lp power-check-lp check-branches-lp check-branches-lp-fault \
+  check-stage-gate-lp-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

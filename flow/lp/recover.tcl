@@ -1,14 +1,24 @@
-# Clock trim, sizing recovery and hold repair on the routed design, with its
-# extracted parasitics. Root delay stages are taken out, cells on paths with
-# setup slack to spare are made smaller or moved from SLVT to LVT, and hold is
-# repaired to its margin. A Vt swap keeps the cell's layout, so only the nets
-# of removed, resized and new cells are routed again.
+# One round of the stage after routing, on LP_IN.odb with the parasitics
+# LP_IN_SPEF from an extraction run of its own, written as LP_OUT.odb.
+#
+# LP_ROUND=recover: root delay stages are taken out, as many as bring the
+#   routed mean flip-flop insertion at SS and FF within LP_INSERTION_TOLERANCE_PS
+#   of 1.1's (read from the timing runs LP_TIME_slow and LP_TIME_fast of the
+#   input), cells on paths with setup slack to spare are made smaller or moved
+#   from SLVT to LVT, and hold is repaired to LP_HOLD_MARGIN_PS.
+# LP_ROUND=hold: hold only, to LP_HOLD_MARGIN_PS, where the timing of the
+#   previous round's extracted layout still misses.
+#
+# A Vt swap keeps the cell's layout, so only the nets of removed, resized and
+# new cells are routed again. The round's own figures are from before its
+# reroute; the layout is judged afterwards by a new extraction and a timing
+# run for each corner in a session of its own (time_corner.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(LP_IN).odb $::env(LP_IN).sdc
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set round $::env(LP_ROUND)
 
 proc fail {message} {
   puts "RECOVER FAIL: $message"
@@ -16,17 +26,29 @@ proc fail {message} {
 }
 
 proc report_state {label} {
-  puts [format "RECOVER %s: setup %.1f ps, hold %.1f ps, total negative %.1f ps" $label \
+  puts [format "RECOVER %s: setup %.1f ps, hold %.1f ps, total negative %.1f ps (both corners in this session, before the reroute)" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 }
 
-# Parasitics come from an extraction run of its own. Extracted in this
-# session, the database's wires no longer matched the router's view after
-# the edits, and the detailed router stopped with a segmentation fault.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+# The parasitics, then the flow's constraints, then the parasitics again, as
+# the sign-off reads them: the constraints ask for the mean clock arrival, and
+# a set_load after that is not timed until the parasitics are read again. In
+# lp5, whose stage read the constraints after the parasitics, its hold at FF
+# read 6.5 ps better than the sign-off's.
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(LP_IN_SPEF)
+  }
 }
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_parasitics
+}
+read_parasitics
+read_constraints
 report_state "before"
 
 set masters {}
@@ -38,107 +60,149 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 remove_fillers
 global_route -start_incremental
 
-# Root delay. The tree's mean arrival is only known well once it is routed,
-# and lp2 came out 22.5 ps long at SS and 8.5 ps at FF. Each stage taken out
-# moves every sink by the same amount. The last stage made is the one next to
-# the port.
 set trimmed {}
-set stages {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_root_delay_* [$inst getName]]} {
-    lappend stages [$inst getName]
-  }
-}
-set stages [lsort -dictionary $stages]
-set trim $::env(LP_ROOT_TRIM_STAGES)
-if {$trim > [llength $stages]} {
-  fail "$trim root delay stages to take out, [llength $stages] found"
-}
-foreach name [lrange $stages end-[expr {$trim - 1}] end] {
-  set buffer [$block findInst $name]
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  lappend trimmed $input
-  puts "RECOVER: root delay stage $name taken out"
-}
-
-# Port delays count from the flip-flops' mean arrival, so the constraints are
-# read again once the tree is shorter. Left as they were, the input paths'
-# hold looked 7.6 ps better at FF than it was (lp4).
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Recovery lets a path's setup slack fall towards zero whatever its setup
-# margin, so the setup uncertainty is raised by LP_RECOVER_MARGIN_PS while it
-# and the hold repair run. Paths within that margin are then left alone.
-set sdc_text [read [open $::env(RESULTS_DIR)/5_route.sdc]]
-if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) core_clk} $sdc_text found uncertainty]} {
-  fail "no setup uncertainty in 5_route.sdc"
-}
-set_clock_uncertainty -setup [expr {$uncertainty + $::env(LP_RECOVER_MARGIN_PS)}] [get_clocks core_clk]
-repair_timing -recover_power $::env(LP_RECOVER_PERCENT) -verbose
-
-# Recovery does not hold the slew limit: in lp4 it left 385 pins above the
-# 320 ps limit at SS. A changed cell that drives a pin above LP_RECOVER_SLEW_PS
-# goes back to its own master, in rounds, since that changes its neighbours.
-# repair_design cannot run here, as it builds its trees from global routes
-# that the routed nets no longer have (RSZ-0074).
-set slew_limit $::env(LP_RECOVER_SLEW_PS)
-for {set round 0} {$round < 3} {incr round} {
-  set reverted 0
+if {$round eq "recover"} {
+  # Root delay. The routed mean falls 65 to 83 ps below the estimate at the
+  # tree step, by layout, and one stage moves it by 13 to 17 ps, so the
+  # number of stages to take out is computed from the routed input. Taking
+  # out the n stages next to the port moves every sink earlier by the
+  # arrival at the first stage kept (or the tree) less the arrival at the
+  # stage next to the port, each read in the timing run of its corner.
+  set stages {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      continue
+    if {[string match clkbuf_root_delay_* [$inst getName]]} {
+      lappend stages [$inst getName]
     }
-    set original [lindex [dict get $masters $name] 0]
-    if {[[$inst getMaster] getName] eq $original} {
-      continue
+  }
+  set stages [lsort -dictionary $stages]
+  set count [llength $stages]
+  set tolerance $::env(LP_INSERTION_TOLERANCE_PS)
+  set choices {}
+  foreach corner {slow fast} {
+    set text [read [open $::env(LP_TIME_$corner)]]
+    if {![regexp -line "^LP TIME $corner insertion: (\[0-9.\]+) ps" $text found mean($corner)]} {
+      fail "no insertion in $::env(LP_TIME_$corner)"
     }
-    set over 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    foreach name [concat $stages tree] {
+      if {![regexp -line "^LP TIME $corner stage $name: input (\[-0-9.\]+) ps" $text found stage_input($corner,$name)]} {
+        fail "no arrival at root delay stage $name in $::env(LP_TIME_$corner)"
+      }
+    }
+  }
+  set best ""
+  for {set n 0} {$n <= $count} {incr n} {
+    set worst 0.0
+    set line "RECOVER: $n stages out:"
+    foreach corner {slow fast} {
+      if {$n == 0} {
+        set shift 0.0
+      } else {
+        set kept [expr {$n == $count ? "tree" : [lindex $stages end-$n]}]
+        set shift [expr {$stage_input($corner,$kept) - $stage_input($corner,[lindex $stages end])}]
+      }
+      set predicted [expr {$mean($corner) - $shift}]
+      set target $::env(LP_INSERTION_$corner)
+      set worst [expr {max($worst, abs($predicted - $target))}]
+      append line [format " %s %.1f ps (1.1: %.1f)" $corner $predicted $target]
+    }
+    puts $line
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $n $worst]
+    }
+  }
+  lassign $best trim worst
+  if {$worst > $tolerance} {
+    fail [format "no count of root delay stages brings the mean insertion within %.1f ps of 1.1's at both corners (best %d, %.1f ps off)" $tolerance $trim $worst]
+  }
+  puts "RECOVER: $trim of $count root delay stages taken out"
+  foreach name [lrange $stages [expr {$count - $trim}] end] {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    lappend trimmed $input
+  }
+  # port delays count from the flip-flops' mean arrival, which the trim moved
+  read_constraints
+
+  # Recovery lets a path's setup slack fall towards zero whatever the flow's
+  # setup margin, so the setup uncertainty is raised by LP_RECOVER_MARGIN_PS
+  # while it runs. Paths within that margin are then left alone.
+  set sdc_text [read [open $::env(RESULTS_DIR)/$::env(LP_IN).sdc]]
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) core_clk} $sdc_text found uncertainty]} {
+    fail "no setup uncertainty in $::env(LP_IN).sdc"
+  }
+  set_clock_uncertainty -setup [expr {$uncertainty + $::env(LP_RECOVER_MARGIN_PS)}] [get_clocks core_clk]
+  repair_timing -recover_power $::env(LP_RECOVER_PERCENT) -verbose
+  set_clock_uncertainty -setup $uncertainty [get_clocks core_clk]
+
+  # Recovery does not hold the slew limit: in lp4 it left 385 pins above the
+  # 320 ps limit at SS. A changed cell that drives a pin above
+  # LP_RECOVER_SLEW_PS goes back to its own master, in rounds, since that
+  # changes its neighbours. repair_design cannot run here, as it builds its
+  # trees from global routes that the routed nets no longer have (RSZ-0074).
+  set slew_limit $::env(LP_RECOVER_SLEW_PS)
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set reverted 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name]} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-        if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $slew_limit} {
-          set over 1
+      set original [lindex [dict get $masters $name] 0]
+      if {[[$inst getMaster] getName] eq $original} {
+        continue
+      }
+      set over 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          if {$pin eq "NULL" || $pin eq ""} {
+            continue
+          }
+          set vertex [lindex [$pin vertices] 0]
+          foreach edge {rise fall} {
+            if {[sta::time_sta_ui [$vertex slew $edge max]] > $slew_limit} {
+              set over 1
+            }
+          }
         }
       }
+      if {$over} {
+        $inst swapMaster [[ord::get_db] findMaster $original]
+        incr reverted
+      }
     }
-    if {$over} {
-      $inst swapMaster [[ord::get_db] findMaster $original]
-      incr reverted
+    puts "RECOVER: slew pass $pass, $reverted cells back to their own size"
+    if {$reverted == 0} {
+      break
     }
   }
-  puts "RECOVER: slew round $round, $reverted cells back to their own size"
-  if {$reverted == 0} {
-    break
-  }
+} elseif {$round ne "hold"} {
+  fail "LP_ROUND is $round, not recover or hold"
 }
 
-# Hold lost about 12 ps between the margin of the repair after the tree and
-# the routed, extracted design, so it is repaired again here on the extracted
-# parasitics.
-repair_timing -hold -hold_margin $::env(LP_HOLD_MARGIN_PS) -verbose
-set_clock_uncertainty -setup $uncertainty [get_clocks core_clk]
-report_state "after recovery and hold repair"
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_before - 0.5} {
+# Hold buffers lengthen paths: in a trial of this round on lp4's routed
+# design with a 16 ps hold margin, setup at SS fell from +17.5 to +15.1 ps.
+# Hold repair keeps setup at LP_HOLD_SETUP_MARGIN_PS, and with 20 ps setup
+# stayed at +17.5 ps in that trial.
+repair_timing -hold -hold_margin $::env(LP_HOLD_MARGIN_PS) -setup_margin $::env(LP_HOLD_SETUP_MARGIN_PS) -verbose
+report_state "after the round"
+if {$round eq "recover" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_before - 0.5} {
   fail "setup fell from $setup_before ps"
 }
 
@@ -210,7 +274,7 @@ dict for {name net} $nets {
   }
 }
 puts "RECOVER: [dict size $nets] nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/recover_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$::env(LP_OUT)_congestion.rpt
 
 set arguments ""
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -221,14 +285,14 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/recover_route_drc.rpt -verbose 1 {*}$arguments
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(LP_OUT)_drc.rpt -verbose 1 {*}$arguments
+set passes 0
+while {[check_antennas] && $passes < 3} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/recover_route_drc.rpt -verbose 1 {*}$arguments
-  incr rounds
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(LP_OUT)_drc.rpt -verbose 1 {*}$arguments
+  incr passes
 }
-check_antennas -report_file $::env(REPORTS_DIR)/recover_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(LP_OUT)_antennas.log
 if {![design_is_routed]} {
   fail "the design has unrouted nets"
 }
@@ -237,5 +301,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(LP_OUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(LP_OUT).sdc
+puts "RECOVER DONE: $::env(LP_OUT)"

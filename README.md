@@ -122,7 +122,7 @@ The tools the project needs are installed on the build machine: OpenROAD-flow-sc
 | `make eco-copy`, `make eco-model-test`, `make eco-unit`, `make eco-case-on-10` | the patched copy of release 1.1, its model tests and unit benches, and its new case on the RTL of 1.0, which must fail |
 | `make eco-synth`, `make eco-edit`, `make eco-route`, `make eco-fill`, `make eco-final` | the ECO's stages, each saved as a database in `build/flow/results/asap7/prach/eco1` |
 | `make eco-timing`, `make eco-windows`, `make signoff-checks-eco` | timing of both releases per mode and corner with the detection flag's slack, the DRC windows that hold the ECO, and every own check on the ECO's database |
-| `make lp-place`, `make lp-cts`, `make lp-route`, `make lp-trim`, `make lp-recover`, `make lp-final`, `make lp-views-build` | the layout of release 1.2 in flow variant `lp` (`build/flow/results/asap7/prach/lp`): placement with 1.1's pins, the clock tree with its root delay, routing, the clock trim and the sizing recovery on the routed design, the final report and GDS, and its views |
+| `make lp-place`, `make lp-cts`, `make lp-route`, `make lp-recover`, `make lp-final`, `make lp-views-build` | the layout of release 1.2 in flow variant `lp` (`build/flow/results/asap7/prach/lp`): placement with 1.1's pins, the clock tree with its branch splits and root delay, routing, the stage after routing (root trim computed from the routed insertion, sizing recovery and hold repair, each layout extracted and timed a corner a session and judged against the goals of 1.2), the final report and GDS, and its views |
 | `make power-report-eco`, `make power-check`, `make clock-tree-report` | power by group and unit at TT and leakage at SS of 1.1, and of 1.2 against its targets, from each release's sign-off run; the clock tree's levels and insertion by region |
 | `make signoff-checks-lp` | every own check on the database, parasitics, netlist and views of 1.2, the insertion target and the power targets among them, each with its planted fault |
 | `make check-reset-x`, `make check-scan`, `make check-slvt`, `make check-clock-skew`, `make check-running-best`, `make check-views`, `make check-gates-netlist` | the four-state reset check, the scan shift simulation, the SLVT share, clock skew and insertion per mode and corner, the running-best register's routed slack, the views against the block, and the gate bench on the final netlist; each has a `-fault` target that must fail |

@@ -37,6 +37,12 @@ export LP_ROOT_DELAY_CELL = BUFx6f_ASAP7_75t_L
 export LP_BRANCH_MAX_LOADS = 8
 export LP_BRANCH_MAX_SPAN_UM = 60
 export LP_LEAF_MAX_SLEW_PS = 50
+# Branch drive after the splits is not in the flow of lp6. The candidate
+# lpc of run r16 gives BUFx24 to branch buffers whose output slews more than
+# 40 ps at the slow corner on the estimate (lp6: the one at 51 ps ran its
+# flip-flops up to 33 ps late, routed); it is taken in only after a routed
+# trial, with LP_BRANCH_MAX_SLEW_PS = 40 and
+export LP_BRANCH_STRONG_CELL = BUFx24_ASAP7_75t_L
 
 # Setup margin of the repairs before routing. The stage after routing only
 # makes cells smaller, so the setup that 1.2 must keep (+16.6 ps at SS, 1.1's

@@ -161,6 +161,53 @@ detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Branch drive. A split adds its siblings to the net above, so a parent
+# branch may then drive more buffers over a wider net: in lp6 the level-1
+# branch of the registers' tree drove 8 branches over 117 um with 51 ps of
+# slew at SS on this estimate, and its flip-flops arrived up to 33 ps after
+# the mean, routed. A branch buffer whose output slews more than
+# LP_BRANCH_MAX_SLEW_PS at SS here is given the strongest buffer,
+# LP_BRANCH_STRONG_CELL, the only step that costs drive. Left out where
+# LP_BRANCH_MAX_SLEW_PS is not set.
+set upsized 0
+set branch_drive [expr {[info exists ::env(LP_BRANCH_MAX_SLEW_PS)] && $::env(LP_BRANCH_MAX_SLEW_PS) ne ""}]
+if {$branch_drive} {
+  set strong [[ord::get_db] findMaster $::env(LP_BRANCH_STRONG_CELL)]
+}
+foreach inst [expr {$branch_drive ? [$block getInsts] : {}}] {
+  if {![clock_buffer $inst] || [[$inst getMaster] getName] eq [$strong getName]} {
+    continue
+  }
+  set output [[$inst getFirstOutput] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffer_loads 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal] && [clock_buffer [$iterm getInst]]} {
+      incr buffer_loads
+    }
+  }
+  if {$buffer_loads < 2} {
+    continue
+  }
+  set vertex [lindex [[sta::find_pin "[$inst getName]/Y"] vertices] 0]
+  set slew [expr {max([sta::time_sta_ui [$vertex slew rise max]], [sta::time_sta_ui [$vertex slew fall max]])}]
+  if {$slew <= $::env(LP_BRANCH_MAX_SLEW_PS)} {
+    continue
+  }
+  set old [[$inst getMaster] getName]
+  $inst swapMaster $strong
+  utl::info FLW 868 [format "%s: output slew %.1f ps with %d buffer loads, %s made %s" [$inst getName] $slew $buffer_loads $old [$strong getName]]
+  incr upsized
+}
+utl::info FLW 869 "$upsized branch buffers given more drive"
+if {$upsized > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 # Leaf clusters bounded by slew. The builder bounds a leaf cluster by its
 # count and diameter only. A leaf whose flip-flops see a clock slew over
 # LP_LEAF_MAX_SLEW_PS at the slow corner on this estimate is split in two

@@ -107,6 +107,9 @@ export LP_HOLD_GOAL_fast ?= 7.2
 export LP_HOLD_MARGIN_PS ?= 12
 export LP_HOLD_ROUNDS ?= 2
 export LP_HOLD_SETUP_MARGIN_PS ?= 20
+# setup repaired in the recovery round: the goal at SS (+16.6 ps) and about
+# 3 ps for the reroute
+export LP_SETUP_MARGIN_PS ?= 20
 lp-recover: $(LP_RESULTS)/6_1_fill.odb
 
 $(LP_RESULTS)/6_1_fill.odb: $(LP_RESULTS)/5_route.odb flow/lp/recover.tcl flow/lp/extract.tcl flow/lp/time_corner.tcl \
@@ -303,3 +306,15 @@ lp-reports:
 	    REPORT_OUT=$(LP_REPORTS)/$(LP_REPORT_STAGE)_$${mode}_$$corner.rpt > /dev/null || exit 1; \
 	  head -3 $(LP_REPORTS)/$(LP_REPORT_STAGE)_$${mode}_$$corner.rpt; \
 	done; done
+
+# worst setup and hold slack into and out of the macros, at SS and FF, of a
+# variant's final database (lp, or eco1 for 1.1), for the run records
+MACRO_VARIANT ?= $(LP_VARIANT)
+.PHONY: macro-slack
+macro-slack:
+	for corner in slow fast; do \
+	  $(ORFS_LP) run RUN_SCRIPT=$(CURDIR)/scripts/macro_slack.tcl RUN_LOG_NAME_STEM=macro_slack_$(MACRO_VARIANT)_$$corner \
+	    MACRO_CORNER=$$corner MACRO_ODB=$(FLOW_WORK)/results/asap7/prach/$(MACRO_VARIANT)/6_final.odb \
+	    MACRO_SPEF=$(FLOW_WORK)/results/asap7/prach/$(MACRO_VARIANT)/6_final.spef > /dev/null || exit 1; \
+	  grep -E '^MACRO SLACK' $(LP_LOGS)/macro_slack_$(MACRO_VARIANT)_$$corner.log; \
+	done

@@ -16,6 +16,15 @@ orfs() { eval "$ORFS_LP \"\$@\""; }
 
 extract_and_time() {
   local stage=$1
+  # kept from an earlier run of this stage where they are newer than the layout
+  if [ $RESULTS/$stage.spef -nt $RESULTS/$stage.odb ] && \
+     grep -q '^LP TIME DONE' $LOGS/time_${stage}_slow.log $LOGS/time_${stage}_fast.log 2>/dev/null && \
+     [ $(grep -l '^LP TIME DONE' $LOGS/time_${stage}_slow.log $LOGS/time_${stage}_fast.log | wc -l) = 2 ] && \
+     [ $LOGS/time_${stage}_slow.log -nt $RESULTS/$stage.spef ] && [ $LOGS/time_${stage}_fast.log -nt $RESULTS/$stage.spef ]; then
+    echo "POST ROUTE: $stage extracted and timed already"
+    grep -hE '^LP TIME' $LOGS/time_${stage}_slow.log $LOGS/time_${stage}_fast.log
+    return
+  fi
   orfs run RUN_SCRIPT=$PWD/flow/lp/extract.tcl RUN_LOG_NAME_STEM=${stage}_extract \
     LP_EXTRACT_STAGE=$stage > /dev/null || fail "extraction of $stage"
   test -s $RESULTS/$stage.spef || fail "no $stage.spef"

@@ -61,6 +61,77 @@ foreach inst [$block getInsts] {
   }
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+# A cell made larger stays where it is if it fits in the free space of its
+# row (fillers are out), or moves within that space; otherwise it goes back
+# to its own master and is kept from resizing. No other cell moves. In lp6's
+# first round the resized cells were placed again with the new ones, moved
+# under the wires of nets that were not routed again, and the router ended
+# with 663 violations. Returns the cells sent back.
+proc fit_larger_cells {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![dict exists $::masters [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_origin [lindex [$row getOrigin] 0]
+  set core [$block getCoreArea]
+  set kept 0
+  set shifted 0
+  set back {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::masters [$inst getName]]} {
+      continue
+    }
+    lassign [dict get $::masters [$inst getName]] original width
+    set master [$inst getMaster]
+    if {[$master getWidth] <= $width} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set left [$core xMin]
+    set right [$core xMax]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry xmin xmax name
+      if {$name eq [$inst getName]} {
+        continue
+      }
+      if {$xmax <= $x && $xmax > $left} {
+        set left $xmax
+      }
+      if {$xmin >= $x && $xmin < $right} {
+        set right $xmin
+      }
+    }
+    set need [$master getWidth]
+    if {$right - $left < $need} {
+      $inst swapMaster [[ord::get_db] findMaster $original]
+      lappend back $inst
+      continue
+    }
+    set new_x [expr {min($x, $right - $need)}]
+    set new_x [expr {$row_origin + (($new_x - $row_origin) / $site_width) * $site_width}]
+    if {$new_x < $left} {
+      set new_x [expr {$new_x + $site_width}]
+    }
+    if {$new_x == $x} {
+      incr kept
+    } else {
+      $inst setLocation $new_x [$box yMin]
+      incr shifted
+    }
+  }
+  puts "RECOVER: larger cells: $kept fit in place, $shifted moved within their gap, [llength $back] back to their own master"
+  return $back
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -192,6 +263,32 @@ if {$round eq "recover"} {
       break
     }
   }
+
+  # Setup that routing took. In lp6 the input paths from m_axis_tready into
+  # the egress registers read +4.8 ps at SS after routing, against at least
+  # 20 ps at global route: a BUFx3 driving 26 fF slewed 88 ps into an OA211.
+  # The paths under LP_SETUP_MARGIN_PS are repaired by making cells larger
+  # only (no buffers, whose new nets the routed design cannot estimate, and no
+  # move to SLVT).
+  # A cell that does not fit where it stands is sent back and kept from
+  # resizing, and the repair runs again, up to three times.
+  set held {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    repair_timing -setup -setup_margin $::env(LP_SETUP_MARGIN_PS) -sequence sizeup \
+      -skip_vt_swap -skip_crit_vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -verbose
+    set back [fit_larger_cells]
+    report_state "setup pass $pass, after fitting the larger cells"
+    if {[llength $back] == 0} {
+      break
+    }
+    foreach inst $back {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
 } elseif {$round ne "hold"} {
   fail "LP_ROUND is $round, not recover or hold"
 }
@@ -201,6 +298,9 @@ if {$round eq "recover"} {
 # Hold repair keeps setup at LP_HOLD_SETUP_MARGIN_PS, and with 20 ps setup
 # stayed at +17.5 ps in that trial.
 repair_timing -hold -hold_margin $::env(LP_HOLD_MARGIN_PS) -setup_margin $::env(LP_HOLD_SETUP_MARGIN_PS) -verbose
+if {[llength [fit_larger_cells]] > 0} {
+  report_state "after the last cells that did not fit went back"
+}
 report_state "after the round"
 if {$round eq "recover" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_before - 0.5} {
   fail "setup fell from $setup_before ps"
@@ -233,6 +333,7 @@ if {$slvt_after > $slvt} {
   fail "SLVT cells rose from $slvt to $slvt_after"
 }
 puts "RECOVER: [llength $resized] cells resized, $swapped swapped in flavour, [llength $added] cells added, SLVT cells $slvt before and $slvt_after after"
+
 
 # only the new cells are placed, every other cell keeps its place
 set new_names {}
@@ -285,11 +386,58 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(LP_OUT)_drc.rpt -verbose 1 {*}$arguments
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that the round did not touch (lp6: a flip-flop's scan input beside
+# resized cells). The pins are named in this run's log; their nets' wires are
+# taken out too and the routing runs again, up to three times.
+proc route_with_retries {arguments} {
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set seen {}
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(LP_OUT)_drc.rpt -verbose 1 {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      fail "detailed routing: $message"
+    }
+    set stream [open $log_file]
+    set text [read $stream]
+    close $stream
+    set block [ord::get_db_block]
+    set destroyed 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[dict exists $seen $pin]} {
+        continue
+      }
+      dict set seen $pin 1
+      set name $pin
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set name [string map {\\ {}} $pin]
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      }
+      if {$inst eq "NULL"} {
+        fail "no instance for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+      puts "RECOVER: no access point at $pin, the wires of [$net getName] taken out"
+    }
+    if {$destroyed == 0} {
+      fail "detailed routing stopped on DRT-1231 and no new pin is named in $log_file"
+    }
+  }
+}
+route_with_retries $arguments
 set passes 0
 while {[check_antennas] && $passes < 3} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(LP_OUT)_drc.rpt -verbose 1 {*}$arguments
+  route_with_retries $arguments
   incr passes
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(LP_OUT)_antennas.log

@@ -244,34 +244,40 @@ Release 1.2
 
 Release 1.2 is a new layout of 1.1's function for lower power and is not yet signed off. It keeps 1.1's outline, pins, pin order and supply straps (the frozen check of its sign-off compares them with 1.1's final database), so an instance of 1.2 fits 1.1's place in the floorplan. The SoC's tree is balanced to the block's mean flip-flop insertion, and 1.2 holds it to within 10 ps of 1.1's at SS and FF with a delay at its root. Its views will be built by ``make lp-views-build`` into ``build/flow/views_lp``.
 
-The figures below are those of the best routed databases so far (run r15, lp4 and lp5, which differ only after routing), beside 1.1's. Power is on the sustained workload at TT with the macros at the specification's allowance. The standard-cell figures exclude the macros, and the leakage comes from the project's own report on lp5 with its own workload activity.
+The figures below are those of run r16's layout lp6 (flow of commit 1d82b24, every stage at eight threads), beside 1.1's. lp6 failed the flow's own gate after routing on setup at SS and is not a release candidate; its figures show where 1.2 stands. Power is on the sustained workload at TT with the macros at the specification's allowance. The standard-cell figures exclude the macros, and the leakage comes from the project's own report with each release's own workload activity.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.1 (r12)
-     - 1.2 (r15, lp5)
+     - 1.2 (r16, lp6)
    * - power on the workload at TT
      - 65.55 mW
-     - 61.94 mW
+     - 62.02 mW
    * - standard cells, of which the clock network
      - 22.70 mW, 7.98 mW
-     - 19.08 mW, 4.36 mW
+     - 19.17 mW, 4.40 mW
    * - standard-cell leakage at SS, TT
      - 0.905 mW, 0.107 mW
-     - 0.829 mW, 0.097 mW
+     - 0.815 mW, 0.094 mW
    * - mean flip-flop insertion in func at SS, FF
      - 394.8 ps, 258.2 ps
-     - 395.4 ps, 252.9 ps
+     - 395.0 ps, 251.9 ps
    * - skew at SS, FF
      - 67.1 ps, 50.3 ps
-     - 100.5 ps, 81.5 ps
-   * - port registers against the mean at SS
+     - 67.7 ps, 47.7 ps
+   * - port registers against the mean at SS, FF
      - 20.0 ps
-     - 44.6 ps (the egress registers, open)
+     - +31.5 ps (ingress, open), +22.2 ps
+   * - setup into the register file's write enable at SS
+     - +154.9 ps
+     - +94.2 ps
+   * - hold into the macros at FF
+     - +11.6 ps
+     - +11.3 ps
    * - clock tree
      - 549 BUFx24, 411 dummy loads, 14 levels
-     - 376 BUFx12f and a root delay, no dummy loads, 17 levels
+     - 398 BUFx12f, 11 BUFx6f (root delay and macro taps), no dummy loads, 17 levels
 
-The egress registers of lp5 arrive up to 44.7 ps after the mean, beyond the 30 ps that the port budgets allow, so a neighbour's hold and the output delays of ``m_axis_*`` would be judged against a clock that is that much late. This must be closed before 1.2 is handed off.
+The ingress registers of lp6 arrive up to 31.5 ps after the mean at SS, 1.5 ps beyond the 30 ps that the port budgets allow, so a neighbour's hold into ``s_axis_*`` would be judged against a clock that much late. This must be closed before 1.2 is handed off.

@@ -308,7 +308,7 @@ Port delays count from the mean clock arrival at the flip-flops, so every regist
 
 After the macro taps, the flow reads its constraints again with propagated clocks, so that the port delays follow the mean arrival of the built tree, and repairs setup and hold with the margins given below.
 
-Release 1.2 builds the tree for power in its own flow variant (``flow/lp``), with the same gate moves and macro taps. The builder characterises BUFx4f, BUFx6f, BUFx8 and BUFx12f, takes BUFx12f at the root and as the sink buffer, and clusters at most 30 flip-flops within 60 um under each leaf buffer. It adds no dummy loads, and the non-default rule (double spacing) is kept on the root nets only. In 1.0 the builder characterised BUFx24 alone, so all 549 buffers of the register tree were BUFx24, whose own internal power was 4.4 mW of the clock network's 8.0 mW on the workload. The tree of 1.2 has 375 buffers in the register tree and is shorter, so BUFx6f stages between the clock port and the root bring the mean flip-flop arrival back to that of 1.0 and 1.1, to which the SoC's tree is balanced. That delay is common to every sink, so the removal of clock reconvergence pessimism cancels its OCV on internal paths.
+Release 1.2 builds the tree for power in its own flow variant (``flow/lp``), with the same gate moves and macro taps. The builder characterises BUFx4f, BUFx6f, BUFx8 and BUFx12f, takes BUFx12f at the root and as the sink buffer, and clusters at most 30 flip-flops within 60 um under each leaf buffer. It adds no dummy loads, and the non-default rule (double spacing) is kept on the root nets only. In 1.0 the builder characterised BUFx24 alone, so all 549 buffers of the register tree were BUFx24, whose own internal power was 4.4 mW of the clock network's 8.0 mW on the workload. The tree of 1.2 has 375 buffers in the register tree and is shorter, so BUFx6f stages between the clock port and the root bring the mean flip-flop arrival back to that of 1.0 and 1.1, to which the SoC's tree is balanced. That delay is common to every sink, so the removal of clock reconvergence pessimism cancels its OCV on internal paths. After the builder, the tree step splits every branch that drives more than 8 leaf buffers into siblings of the leaves' size fed from the branch's own input, so that no leaf gets another stage, gives flip-flops that hang on a branch net wider than 60 um a leaf of their own, and splits leaves whose flip-flops see more than 50 ps of clock slew at SS on the estimate. The root delay's stages are made to 1.0's insertion on the placement estimate; after routing, the stage after routing takes out as many as bring the routed mean within 10 ps of 1.1's at SS and FF.
 
 Scan
 ~~~~

@@ -182,3 +182,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; 0 deck
      - 7,857
      - r15-clock-tree.rst
+   * - r16
+     - e8f3dc9 and 1d82b24 (flow variant ``lp``, lp6; candidate lpc)
+     - 4
+     - lp6 from synthesis at eight threads, branch splits in the tree step, routed; the stage after routing failed its own gate on setup at SS, and its output (copied by hand) was signed off: SIGNOFF FAIL, setup goal, clock-skew fault and record open, three stale pending rows; lpc to global route only
+     - +10.1 (func SS); +184.3 (func FF)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 router; 0 deck
+     - 7,864
+     - r16-release-1.2-tree.rst

@@ -274,11 +274,14 @@ def main():
         if row["cell"].startswith("fake"):
             continue
         value = float(row["leakage_w"])
-        entry = leak_groups[group_of(row["instance"], row["cell"], row["clock_driver"] == "1")]
+        group = group_of(row["instance"], row["cell"], row["clock_driver"] == "1")
+        entry = leak_groups[group]
         entry[0] += 1
         entry[1] += value
         match = re.search(r"_(L|SL|R)$", row["cell"])
         flavour = {"L": "LVT", "SL": "SLVT", "R": "RVT"}[match.group(1)] if match else "other"
+        if group == "physical cells":
+            flavour += " physical cells"
         entry = leak_flavours[flavour]
         entry[0] += 1
         entry[1] += value

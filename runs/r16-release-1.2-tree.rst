@@ -325,7 +325,25 @@ The cost of the later taps is in the setup into the register file's write enable
 A candidate not taken
 ---------------------
 
-``lpc`` is lp6's placement with ``LP_BRANCH_MAX_SLEW_PS`` = 40: after the splits, branch buffers whose output slews more than 40 ps at SS on the estimate get BUFx24. Three did (``clkbuf_1_0_0_core_clk_regs`` at 56.2 ps and two channel-clock branches at 44.6 and 45.1 ps). On the estimate after the tree, the flip-flops lay from -34.6 to +38.5 ps about the mean, against -34.0 to +39.2 ps for lp6, so the change did not show there; it was taken through global routing only (its ``4_cts.sdc`` was written again by a script of its own after a copy had overwritten it) and not routed, as the machine holds one whole-block detailed route beside the stage after routing. It is not in the flow (``flow/lp/config.mk`` leaves the variable unset).
+``lpc`` is lp6's placement with ``LP_BRANCH_MAX_SLEW_PS`` = 40: after the splits, branch buffers whose output slews more than 40 ps at SS on the estimate get BUFx24. Three did (``clkbuf_1_0_0_core_clk_regs`` at 56.2 ps and two channel-clock branches at 44.6 and 45.1 ps). On the estimate after the tree, the flip-flops lay from -34.6 to +38.5 ps about the mean, against -34.0 to +39.2 ps for lp6, so the change did not show there; it was taken through global routing (its ``4_cts.sdc`` was written again by a script of its own after a copy had overwritten it) and, at the end of the session, through detailed routing (0 violations) and an extraction, without the stage after routing. Routed, before any trim, beside lp6 at the same point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lp6 routed
+     - lpc routed
+   * - skew at SS, FF
+     - 68.3 ps, 48.2 ps
+     - 67.6 ps, 50.6 ps
+   * - port registers at SS: worst, beyond 30 ps
+     - +31.8 ps, 56
+     - +32.3 ps, 11
+   * - port registers at FF, worst
+     - +22.1 ps
+     - +24.4 ps
+
+Branch drive took most ingress registers back inside 30 ps but not the latest one, so it is not a fix on its own, and it is not in the flow (``flow/lp/config.mk`` leaves the variable unset).
 
 The layout picture of lp6's GDS is ``runs/r16-route.png`` (``scripts/layout_image.py``), and the sign-off's check lines are in ``runs/r16-signoff.txt``.
 
@@ -333,5 +351,5 @@ What r16 leaves for the next run
 --------------------------------
 
 - Setup at SS: the recovery's downsizing is not yet kept off paths that end below the goal, and the repair before routing left the noise unit's ripple chain about 6 ps short after routing. Either the recovery sends back the cells it changed on paths below ``LP_SETUP_MARGIN_PS`` after the sizing, or the repair before routing keeps a larger margin on that chain; each has to be estimated against the 0.034 mW left under the standard-cell goal.
-- The ingress registers under ``clkbuf_1_0_0_core_clk_regs`` (+31.5 ps at SS): the split siblings load the branch above them. Giving that branch more drive (candidate lpc) or splitting it as well needs a routed trial before it is taken in.
+- The ingress registers under ``clkbuf_1_0_0_core_clk_regs`` (+31.5 ps at SS): the split siblings load the branch above them. More drive on that branch (candidate lpc, routed) brought 45 of the 56 late registers inside 30 ps but left the latest at +32.3 ps; splitting that branch as well, or bounding the splits by the load they add above, needs its own routed trial.
 - The release bars: the gate bench on 1.2's netlist, ``signoff run --record``, and the clean ``make signoff`` of the three releases.

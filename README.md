@@ -8,7 +8,7 @@ The picture is the routed block: the correlation buffer's four SRAM pairs on the
 
 ## Status
 
-Releases 1.0 and 1.1 are **signed off**. Release 1.2, a lower-power layout of 1.1, is in progress and **not signed off** (see its section below). The latest sign-off is r13, from a clean checkout of commit 79c937c (release 1.1): `make signoff` rebuilt 1.0 to GDS and made the ECO of 1.1 on its database, gave SIGNOFF PASS for both configurations (`signoff/prach.toml` and `signoff/prach_eco1.toml`), and every one of the project's own checks passed on both databases. Release 1.0 was first signed off in r08 (commit 4e58f70, RTL of 8c1b571) and again in r09 (its release run), r10 and r11, all with the same layout. The table below gives the figures of 1.0 from r08, which r09 to r11 and r13 repeated exactly, and the release 1.1 section gives those of 1.1. `runs/signoff.csv` holds the recorded figures of both configurations, and `signoff/pending` is empty.
+Releases 1.0 and 1.1 are **signed off**. Release 1.2, a lower-power layout of 1.1, is in progress and **not signed off** (see its section below). The latest sign-off is r13, from a clean checkout of commit 79c937c (release 1.1): `make signoff` rebuilt 1.0 to GDS and made the ECO of 1.1 on its database, gave SIGNOFF PASS for both configurations (`signoff/prach.toml` and `signoff/prach_eco1.toml`), and every one of the project's own checks passed on both databases. Release 1.0 was first signed off in r08 (commit 4e58f70, RTL of 8c1b571) and again in r09 (its release run), r10 and r11, all with the same layout. The table below gives the figures of 1.0 from r08, which r09 to r11 and r13 repeated exactly, and the release 1.1 section gives those of 1.1. `runs/signoff.csv` holds the recorded figures of both configurations; `signoff/pending` has no row for 1.0 or 1.1, and lists the open items of 1.2 (run r16).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|

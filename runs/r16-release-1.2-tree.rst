@@ -242,7 +242,7 @@ Power from the sign-off (workload at TT, macros at the specification's allowance
 
 The skew is back to 1.1's at SS and below it at FF, and the clock pin slew is within its limit. Standard cells are 0.034 mW under their goal and the whole block 0.08 mW under, so there is little room left for buying setup with power.
 
-Own checks run on lp6: clock skew (fails at SS, above), insertion (passes: +0.2 ps and -6.3 ps from 1.1's), branches at SS and FF (pass; its planted fault caught), stage gate fault (caught), SLVT share (passes), floorplan (passes), running best (passes in func and shift), scan shift (passes, 8 chains), power check with the 0.905 mW leakage limit (passes; its planted fault caught), reset X (passes; it runs on the patched RTL, which 1.2 shares with 1.1). Views (``make lp-views-build``) and their check (``make check-views-lp``: layout, func, shift, and the port arcs within 4.23 ps at slow and 4.35 ps at fast of the block) pass, and the check's three planted faults are caught. Not run on lp6: the gate bench on lp6's netlist and the clean ``make signoff``.
+Own checks run on lp6: clock skew (fails at SS, above), insertion (passes: +0.2 ps and -6.3 ps from 1.1's), branches at SS and FF (pass; its planted fault caught), stage gate fault (caught), SLVT share (passes), floorplan (passes), running best (passes in func and shift), scan shift (passes, 8 chains), power check with the 0.905 mW leakage limit (passes; its planted fault caught), reset X (passes; it runs on the patched RTL, which 1.2 shares with 1.1). Views (``make lp-views-build``) and their check (``make check-views-lp``: layout, func, shift, and the port arcs within 4.23 ps at slow and 4.35 ps at fast of the block) pass, and the check's three planted faults are caught. The gate bench on lp6's final netlist (``make check-gates-netlist-lp``) passes its 11 runs; its planted fault was not run on lp6. Not run: the clean ``make signoff``.
 
 Leakage (Q5)
 ------------
@@ -352,4 +352,4 @@ What r16 leaves for the next run
 
 - Setup at SS: the recovery's downsizing is not yet kept off paths that end below the goal, and the repair before routing left the noise unit's ripple chain about 6 ps short after routing. Either the recovery sends back the cells it changed on paths below ``LP_SETUP_MARGIN_PS`` after the sizing, or the repair before routing keeps a larger margin on that chain; each has to be estimated against the 0.034 mW left under the standard-cell goal.
 - The ingress registers under ``clkbuf_1_0_0_core_clk_regs`` (+31.5 ps at SS): the split siblings load the branch above them. More drive on that branch (candidate lpc, routed) brought 45 of the 56 late registers inside 30 ps but left the latest at +32.3 ps; splitting that branch as well, or bounding the splits by the load they add above, needs its own routed trial.
-- The release bars: the gate bench on 1.2's netlist, ``signoff run --record``, and the clean ``make signoff`` of the three releases.
+- The release bars: the gate bench's planted fault on 1.2's netlist, ``signoff run --record``, and the clean ``make signoff`` of the three releases.

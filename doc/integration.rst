@@ -154,14 +154,14 @@ Hold at the top is checked on the block's views, where paths that cross the boun
 Reset
 ~~~~~
 
-``core_rst_n`` is synchronous and active low, and is sampled on every rising edge. If edge n is the first edge that samples it low, the logic enters reset at edge n + 2, and ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge n + 1, so no beat is transferred while that logic is in reset. A beat transferred at edge n or n + 1 is lost. If edge m is the first edge that samples it high again, the logic leaves reset at edge m + 2, ``s_axis_tready`` can be high from edge m + 2, and the first beat can be transferred at edge m + 3. ``core_rst_n`` must be held low for at least four cycles. The contents of the SRAMs and the register file are not cleared.
+``core_rst_n`` is synchronous and active low, and is sampled on every rising edge. If edge n is the first edge that samples it low, the logic enters reset at edge n + 2, and ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge n + 1, so no beat is transferred while that logic is in reset. A beat transferred at edge n or n + 1 is lost. If edge m is the first edge that samples it high again, the logic leaves reset at edge m + 2, ``s_axis_tready`` is high from edge m + 2, and the first beat can be transferred at edge m + 3. ``core_rst_n`` must be held low for at least four cycles. The contents of the SRAMs and the register file are not cleared.
 
 After reset the block discards every beat up to and including the first beat with ``s_axis_tlast``, and counts none of them, because it cannot tell whether the source cut a packet. After every reset the source must send one null packet (one beat, type 0x00, with ``s_axis_tlast`` high) before any other packet. If a packet was cut, the discard ends on that packet's last beat and the null packet is read as a header and ignored. Otherwise the null packet itself ends the discard. A report cut by reset is not resent, and the receiver recognizes the cut by a header word (bit 63 set) that arrives before the cut report's 65th beat. The Interface document, Reset, is the full rule.
 
 Stream sources and sinks
 ------------------------
 
-The report stream's sink should keep ``m_axis_tready`` high. A report drain then costs no cycles, while a long stall holds off the input stream once both buffer sides are full or three reports wait.
+The report stream's sink should keep ``m_axis_tready`` high. A report drain then costs no cycles. ``s_axis_tready`` falls while both buffer sides hold occasions (after the next occasion's header and first data beat), while a zone table waits for the searches before it, and while three ended sweeps wait for their reports to start. The last happens when ``m_axis_tready`` is held low, and also with it high when sweeps end faster than one every 86 cycles (Interface, Sweeps).
 
 Scan
 ----

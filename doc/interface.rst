@@ -203,7 +203,7 @@ Settings and defaults
 
 A roots packet with a value outside 1 to 4, or a sweep length packet with a length of 0, is discarded and counted, and the setting keeps its value.
 
-Settings apply in stream order. An occasion uses the roots, T, s and sweep length in force when its header is read, and the zone table in force when it is searched. The block copies the small settings into the buffer side that receives the occasion, so roots, threshold and sweep length packets are accepted at once and do not wait for searches. A zone table packet is held off: after its header has been accepted, ``s_axis_tready`` stays low until every occasion accepted before it has finished its search. No search can therefore run while a zone table loads, and every occasion accepted after the packet is searched with the new table.
+Settings apply in stream order. An occasion uses the roots, T, s and sweep length in force when its header is read, and the zone table in force when it is searched. The block copies the small settings into the buffer side that receives the occasion, so roots, threshold and sweep length packets do not wait for searches. Each is taken in the cycle in which it is offered, unless ``s_axis_tready`` is low because the two-beat input buffer is full behind an earlier packet that is held off (a zone table waiting for searches, an occasion waiting for a free side, or a header under the backlog hold-off of Sweeps) or behind a run of header-only occasion packets, each of which takes two cycles to read. A zone table packet is held off: after its header has been accepted, ``s_axis_tready`` stays low until every occasion accepted before it has finished its search. No search can therefore run while a zone table loads, and every occasion accepted after the packet is searched with the new table.
 
 Framing and errors
 ~~~~~~~~~~~~~~~~~~
@@ -226,7 +226,7 @@ The first beat after a beat with ``tlast`` is a header. Each type fixes the leng
    * - roots outside 1 to 4, sweep length 0
      - the packet is discarded
 
-Each discarded packet counts once. A discarded occasion counts in the occasions-discarded field of the report, any other discarded packet in the packets-discarded field. A discarded occasion is not searched, and its buffer side is reused. A zone table that is discarded for its length also leaves the zone table invalid. A missing ``tlast`` costs the beats of the packet that follows, because the block cannot find a header inside them, but the occasion index realigns the sweep at the next occasion header (see Sweeps).
+Each discarded packet counts once. A discarded occasion counts in the occasions-discarded field of the report, any other discarded packet in the packets-discarded field. A discarded occasion is not searched, and its buffer side is reused. A zone table that is discarded for its length also leaves the zone table invalid. A zone table of the right length whose count or entries are bad is not counted, and only leaves the zone table invalid. A missing ``tlast`` costs the beats of the packet that follows, because the block cannot find a header inside them, but the occasion index realigns the sweep at the next occasion header (see Sweeps).
 
 Sweeps
 ------
@@ -255,7 +255,11 @@ The last index of the open sweep is that of its latest occasion header with an i
 
 Discards are counted in stream order. A report counts the packets discarded after the end of the previous sweep (or reset) up to the end of its own sweep, whatever the search state at the time, and the counts are frozen when its sweep ends. The invalid-table flag gives the state of the zone table when the sweep ends. That is the table that the sweep's occasions were searched with, because a zone table packet ends an open sweep before it changes the table.
 
-A report is sent once its sweep has ended and every occasion accepted into it has been searched, after the reports of all earlier sweeps. The block does not wait for another occasion to arrive. A sweep that ended with no accepted occasion is still reported, with every entry empty. The block keeps up to four ended sweeps waiting for their reports. While three are waiting, which can only happen when ``m_axis_tready`` has been held low, it holds off every occasion, roots, sweep length and zone table header, since each of them can end a sweep.
+A report is sent once its sweep has ended and every occasion accepted into it has been searched, after the reports of all earlier sweeps. The block does not wait for another occasion to arrive. A sweep that ended with no accepted occasion is still reported, with every entry empty.
+
+While ``m_axis_tready`` is high, the search of an occasion of R roots ends within R x 4,352 + 384 cycles of the later of edge a + 3, where a is the edge that takes its last beat, and the end of the search before it. This is the Throughput bound taken per root, with 4,352 = 256 + 256 x 64 / 4. When no earlier report is waiting or being sent, the header of a report is offered at most 9 cycles after the later of two events: the edge that takes the beat that ends its sweep, and the end of the search of its last accepted occasion. Reports that wait are sent one after another, with a header every 86 cycles while ``m_axis_tready`` is high.
+
+While three ended sweeps wait for their reports to start, the block reads no occasion, roots, sweep length or zone table header out of its two-beat input buffer, because each of them can end a sweep. The port can therefore take up to two more beats before ``s_axis_tready`` falls. Null, threshold and unknown-type headers are not held, but they are read in stream order behind a held header. The hold-off acts whenever sweeps end faster than their reports are sent, also with ``m_axis_tready`` high, for example on a run of header-only occasion packets that each end a sweep. Counted from the edge at which the beat that ends a sweep is taken until its report's header is offered, at most six sweeps wait.
 
 Detection
 ---------
@@ -336,7 +340,7 @@ Reset
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge n + 1, one edge before the logic behind them enters reset, so no beat is transferred while that logic is in reset. A beat transferred at edge n or n + 1 is lost with the rest of the block's state.
 
-Call edge m the first edge that samples ``core_rst_n`` high again. The logic leaves reset at edge m + 2, and ``s_axis_tready`` can be high from edge m + 2 on, so the first beat can be transferred at edge m + 3. ``core_rst_n`` must be held low for at least 4 cycles. Every register that the reset clears is cleared by then, since the clock gate of each such register is open while reset is active.
+Call edge m the first edge that samples ``core_rst_n`` high again. The logic leaves reset at edge m + 2, and ``s_axis_tready`` is high from edge m + 2, so the first beat can be transferred at edge m + 3. ``core_rst_n`` must be held low for at least 4 cycles. Every register that the reset clears is cleared by then, since the clock gate of each such register is open while reset is active.
 
 The source is not reset with the block, so the block cannot tell whether a packet was cut. After reset, the block discards every beat up to and including the first beat with ``tlast``, and counts none of them. After every reset the source must send one null packet before any other packet: if a packet was cut, the discard ends on that packet's last beat and the null packet is read as a header and ignored; otherwise the null packet itself ends the discard.
 
@@ -353,7 +357,7 @@ Shared resources and order
      - Outcome
    * - buffer sides A and B
      - an occasion arriving while both sides hold occasions
-     - ``s_axis_tready`` stays low until a search ends; occasions are searched in the order in which they were accepted, and a side is written only when it is free
+     - the header and the first data beat can be taken into the two-beat input buffer, and ``s_axis_tready`` then stays low until a search ends; occasions are searched in the order in which they were accepted, and a side is written only when it is free
    * - buffer side after a discard
      - the next occasion
      - written into the same side, which holds nothing searchable

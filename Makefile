@@ -127,23 +127,30 @@ views-1.0: views-build
 	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(VIEWS_DIR)
 
 views-build: gds
-	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner > /dev/null || exit 1; \
-	done
+	$(call write_views,$(ORFS),$(VIEWS_DIR))
+
+# Each corner's session extracts the parasitics and writes the functional
+# model, then a session of its own writes the shift model from the same
+# parasitics. Each mode's SDC is written in a session of its own.
+define write_views
+	for corner in slow fast; do for model in func shift; do \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$${model}_$$corner \
+	    VIEWS_DIR=$(2) VIEW_CORNER=$$corner VIEW_MODEL=$$model > /dev/null || exit 1; \
+	done; done
 	for mode in func shift; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode > /dev/null || exit 1; \
+	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    VIEWS_DIR=$(2) VIEW_MODE=$$mode > /dev/null || exit 1; \
 	done
-	ls -l $(VIEWS_DIR)
+	ls -l $(2)
+endef
 
 # The views against the block: the LEF and netlist against the database, the
-# SDC of each mode read back, and each corner's Liberty model against the
-# block timed in a session of its own.
+# SDC of each mode read back, and each mode's Liberty model at each corner
+# against the block timed in a session of its own.
 CHECK_VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_VIEWS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 CHECK_VIEWS_WORK ?= $(FAULTS)/views
-VIEWS_PARTS ?= layout func shift slow fast
+VIEWS_PARTS ?= layout func shift func_slow func_fast shift_slow shift_fast
 VIEWS_LOG ?= check_views
 
 .PHONY: check-views check-views-fault
@@ -155,29 +162,34 @@ check-views:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG)_$$part \
 	    VIEWS_PART=$$part VIEWS_DIR=$(VIEWS_DIR) CHECK_VIEWS_ODB=$(CHECK_VIEWS_ODB) \
 	    CHECK_VIEWS_SPEF=$(CHECK_VIEWS_SPEF) CHECK_VIEWS_WORK=$(CHECK_VIEWS_WORK) > /dev/null || status=1; \
-	  grep -E '^(VIEWS|lef|netlist|sdc|corner)' $(FLOW_LOGS)/$(VIEWS_LOG)_$$part.log; \
+	  grep -E '^(VIEWS|lef|netlist|sdc|mode)' $(FLOW_LOGS)/$(VIEWS_LOG)_$$part.log; \
 	done; \
 	exit $$status
 
 # one s_axis pin moved to the south edge of the LEF, one setup arc of the slow
-# model made 30 ps longer, and the fast model written with both corners
-# loaded, each in a copy of the views
+# model made 30 ps longer, the fast model written with both corners loaded,
+# and the slow shift model written with scan_en held at 0, each in a copy of
+# the views
 VIEWS_FAULT = $(FAULTS)/views_fault
+VIEWS_FAULTS = south_pin slow_setup fast_both_corners shift_scan_en_held
 check-views-fault:
 	rm -rf $(VIEWS_FAULT)
-	for fault in south_pin slow_setup fast_both_corners; do \
+	for fault in $(VIEWS_FAULTS); do \
 	  mkdir -p $(VIEWS_FAULT)/$$fault/views && \
 	  ln -s $(abspath $(VIEWS_DIR))/* $(VIEWS_FAULT)/$$fault/views/ || exit 1; \
 	done
 	rm $(VIEWS_FAULT)/south_pin/views/prach.lef $(VIEWS_FAULT)/slow_setup/views/prach_slow.lib \
-	  $(VIEWS_FAULT)/fast_both_corners/views/prach_fast.lib
+	  $(VIEWS_FAULT)/fast_both_corners/views/prach_fast.lib $(VIEWS_FAULT)/shift_scan_en_held/views/prach_shift_slow.lib
 	python3 tests/faults/views_break.py south-pin $(VIEWS_DIR)/prach.lef $(VIEWS_FAULT)/south_pin/views/prach.lef
 	python3 tests/faults/views_break.py slow-setup $(VIEWS_DIR)/prach_slow.lib $(VIEWS_FAULT)/slow_setup/views/prach_slow.lib
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/views_both_corners.tcl RUN_LOG_NAME_STEM=views_fault_both_corners \
 	  VIEWS_DIR=$(VIEWS_DIR) FAULT_LIB_OUT=$(VIEWS_FAULT)/fast_both_corners/views/prach_fast.lib > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/faults/views_scan_en_held.tcl RUN_LOG_NAME_STEM=views_fault_scan_en_held \
+	  VIEWS_DIR=$(VIEWS_DIR) FAULT_LIB_OUT=$(VIEWS_FAULT)/shift_scan_en_held/views/prach_shift_slow.lib > /dev/null
 	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=layout VIEWS_LOG=check_views_south_pin VIEWS_DIR=$(VIEWS_FAULT)/south_pin/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/south_pin,$(VIEWS_FAULT)/south_pin/check.log,views_break south-pin,^VIEWS FAIL: layout: signal pin s_axis_tdata\[0\] lies on the south edge)
-	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=slow VIEWS_LOG=check_views_slow_setup VIEWS_DIR=$(VIEWS_FAULT)/slow_setup/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/slow_setup,$(VIEWS_FAULT)/slow_setup/check.log,views_break slow-setup,^VIEWS FAIL: slow: s_axis_tvalid setup rise: model \+30\.[0-9] ps)
-	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=fast VIEWS_LOG=check_views_fast_both_corners VIEWS_DIR=$(VIEWS_FAULT)/fast_both_corners/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/fast_both_corners,$(VIEWS_FAULT)/fast_both_corners/check.log,views_both_corners,^VIEWS FAIL: fast: m_axis_[a-z]+(\[[0-9]+\])? clock-to-output (rise|fall): model [-+][0-9]+)
+	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=func_slow VIEWS_LOG=check_views_slow_setup VIEWS_DIR=$(VIEWS_FAULT)/slow_setup/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/slow_setup,$(VIEWS_FAULT)/slow_setup/check.log,views_break slow-setup,^VIEWS FAIL: func_slow: s_axis_tvalid setup rise: model \+30\.[0-9] ps)
+	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=func_fast VIEWS_LOG=check_views_fast_both_corners VIEWS_DIR=$(VIEWS_FAULT)/fast_both_corners/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/fast_both_corners,$(VIEWS_FAULT)/fast_both_corners/check.log,views_both_corners,^VIEWS FAIL: func_fast: m_axis_[a-z]+(\[[0-9]+\])? clock-to-output (rise|fall): model [-+][0-9]+)
+	$(call expect_failure,$(MAKE) --no-print-directory check-views VIEWS_PARTS=shift_slow VIEWS_LOG=check_views_scan_en_held VIEWS_DIR=$(VIEWS_FAULT)/shift_scan_en_held/views CHECK_VIEWS_WORK=$(VIEWS_FAULT)/shift_scan_en_held,$(VIEWS_FAULT)/shift_scan_en_held/check.log,views_scan_en_held,^VIEWS FAIL: shift_slow: scan_en (setup|hold) (rise|fall): slack [-+0-9.e]+ in the block. none with the model)
 
 # routed clock tree and the running-best register, each with its planted fault
 SKEW_ODB ?= $(FLOW_RESULTS)/6_final.odb

@@ -49,15 +49,7 @@ ECO_VIEWS_DIR := $(FLOW_WORK)/views_$(ECO_VARIANT)
 .PHONY: eco-views-build eco-timing
 
 eco-views-build: eco-final
-	for corner in slow fast; do \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=$$corner > /dev/null || exit 1; \
-	done
-	for mode in func shift; do \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-	    VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_MODE=$$mode > /dev/null || exit 1; \
-	done
-	ls -l $(ECO_VIEWS_DIR)
+	$(call write_views,$(ORFS_ECO),$(ECO_VIEWS_DIR))
 
 # worst setup and hold and the detection flag's slack, 1.0 against 1.1, per
 # mode and corner

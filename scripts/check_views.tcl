@@ -1,8 +1,10 @@
-# VIEWS_PART: layout (LEF and netlist), func or shift (that mode's SDC), slow or
-# fast (that corner's Liberty model against the block's own timing)
+# VIEWS_PART: layout (LEF and netlist), func or shift (that mode's SDC), or
+# MODE_CORNER (func_slow, func_fast, shift_slow, shift_fast: that mode's
+# Liberty model at that corner against the block's own timing)
 set part $::env(VIEWS_PART)
 set views $::env(VIEWS_DIR)
 set work $::env(CHECK_VIEWS_WORK)
+set constraints [expr {[info exists ::env(CHECK_VIEWS_SDC_DIR)] ? $::env(CHECK_VIEWS_SDC_DIR) : "[pwd]/constraints"}]
 set tolerance 5.0
 set failures 0
 proc fail {message} {
@@ -18,24 +20,31 @@ proc finish {} {
   exit
 }
 
-proc interface_ports {} {
-  set ports {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    if {[regexp {^(s|m)_axis_} [get_full_name $port]]} {
-      lappend ports $port
-    }
-  }
-  return $ports
+# every port but the clock
+proc timed_ports {} {
+  return [concat [all_inputs -no_clocks] [all_outputs]]
 }
 
-# The model was written with the port delays and derates set aside, so both
-# the block and the model are timed without them, with a zero delay from the
-# clock edge at every interface port.
-proc constrain {sdc} {
-  set source [open $::views/prach_func_model.sdc]
+proc model_name {mode corner} {
+  return [expr {$mode eq "func" ? "prach_$corner" : "prach_${mode}_$corner"}]
+}
+
+# The block is timed from the project's constraints of the mode, not from the
+# views' own copy, so that a model written under other constraints shows. The
+# model was written with the port delays and derates set aside, so both the
+# block and the model are timed without them, with a zero delay from the clock
+# edge at every port. The ports that the mode holds by case analysis are
+# returned.
+proc constrain {mode sdc} {
+  set source [open $::constraints/$mode.sdc]
   set text [read $source]
   close $source
+  set held {}
+  foreach {-> ports} [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $text] {
+    lappend held {*}$ports
+  }
   regsub -all -line {^\s*set_(input|output)_delay\s.*$} $text {} text
+  regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
   set sink [open $sdc w]
   puts $sink $text
   close $sink
@@ -44,20 +53,21 @@ proc constrain {sdc} {
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
   unset_timing_derate
-  foreach port [interface_ports] {
+  foreach port [timed_ports] {
     if {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock core_clk $port
     } else {
       set_output_delay 0 -clock core_clk $port
     }
   }
+  return $held
 }
 
-# slack at every interface port: setup and hold of the inputs, and of the
-# outputs the arrival from the clock, as setup slack
+# slack at every port: setup and hold of the inputs, and of the outputs the
+# arrival from the clock, as setup slack
 proc port_slacks {} {
   set slacks {}
-  foreach port [interface_ports] {
+  foreach port [timed_ports] {
     set sides {max_rise max_fall}
     if {[get_property $port direction] eq "input"} {
       lappend sides min_rise min_fall
@@ -75,12 +85,14 @@ proc port_slacks {} {
 
 # model session, started by a corner session
 if {$part eq "model"} {
-  set ::part "$::env(VIEWS_CORNER) model"
+  set mode $::env(VIEWS_MODE)
+  set corner $::env(VIEWS_CORNER)
+  set ::part "${mode}_$corner model"
   if {[catch {
-    read_liberty $views/prach_$::env(VIEWS_CORNER).lib
+    read_liberty $views/[model_name $mode $corner].lib
     read_verilog $work/model_wrapper.v
     link_design model_wrapper
-    constrain $work/model_$::env(VIEWS_CORNER)_liberty.sdc
+    constrain $mode $work/model_${mode}_${corner}_liberty.sdc
     puts "model slacks: [port_slacks]"
   } message]} {
     fail $message
@@ -88,7 +100,7 @@ if {$part eq "model"} {
   finish
 }
 
-foreach path [list $::env(CHECK_VIEWS_ODB) $views/prach_func_model.sdc] {
+foreach path [list $::env(CHECK_VIEWS_ODB) $constraints/func.sdc $constraints/shift.sdc] {
   if {![file exists $path]} {
     fail "$path is missing"
     finish
@@ -106,8 +118,8 @@ foreach bterm [$block getBTerms] {
 }
 
 if {$part eq "layout"} {
-  foreach name {prach.gds prach.lef prach.v prach_slow.lib prach_fast.lib prach_slow.spef prach_fast.spef
-                prach_func.sdc prach_shift.sdc prach_func_model.sdc} {
+  foreach name {prach.gds prach.lef prach.v prach_slow.lib prach_fast.lib prach_shift_slow.lib prach_shift_fast.lib
+                prach_slow.spef prach_fast.spef prach_func.sdc prach_shift.sdc} {
     if {![file exists $views/$name] || [file size $views/$name] == 0} {
       fail "$views/$name is missing or empty"
     }
@@ -339,10 +351,9 @@ if {$part in {func shift}} {
   finish
 }
 
-# block at one corner
-set corner $part
-if {$corner ni {slow fast}} {
-  fail "VIEWS_PART is one of layout, func, shift, slow and fast"
+# block at one corner, in one mode
+if {![regexp {^(func|shift)_(slow|fast)$} $part -> mode corner]} {
+  fail "VIEWS_PART is one of layout, func, shift, func_slow, func_fast, shift_slow and shift_fast"
   finish
 }
 if {![file exists $::env(CHECK_VIEWS_SPEF)]} {
@@ -353,7 +364,7 @@ foreach lib [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_
   read_liberty $lib
 }
 read_spef $::env(CHECK_VIEWS_SPEF)
-constrain $work/model_$corner.sdc
+set held [constrain $mode $work/model_${mode}_$corner.sdc]
 set block_slacks [port_slacks]
 
 # the model in an OpenSTA session of its own, on one instance of it
@@ -383,6 +394,7 @@ puts $sink "endmodule"
 close $sink
 
 set ::env(VIEWS_PART) model
+set ::env(VIEWS_MODE) $mode
 set ::env(VIEWS_CORNER) $corner
 catch {exec sta -no_init -no_splash -exit [info script] 2>@1} output
 set model_slacks ""
@@ -403,11 +415,14 @@ if {$model_slacks eq ""} {
 
 # A difference in slack is the difference in the arc (setup, hold or clock to
 # output) with the sign turned, because the port delay is zero on both sides.
-set arcs 0
-set worst 0.0
-set worst_arc ""
+# Every port that the mode does not hold by case analysis must be timed in the
+# block, and the model must carry each of its arcs. A held port has no path on
+# either side, and the top holds it the same way, so it is not compared.
+set arcs {}
+set worst {}
 dict for {name sides} $block_slacks {
   set input [dict exists $sides min_rise]
+  set group [expr {[regexp {^(s|m)_axis_} $name] ? "stream" : "scan and reset"}]
   dict for {side block} $sides {
     lassign [split $side _] bound edge
     set arc [expr {!$input ? "clock-to-output" : $bound eq "max" ? "setup" : "hold"}]
@@ -416,19 +431,18 @@ dict for {name sides} $block_slacks {
       fail "$label: the model has no port $name"
       continue
     }
-    set model [dict get $model_slacks $name $side]
-    if {$block eq "none" && $model eq "none"} {
+    if {$name in $held} {
       continue
     }
+    set model [dict get $model_slacks $name $side]
     if {$block eq "none" || $model eq "none"} {
       fail "$label: slack $block in the block, $model with the model"
       continue
     }
-    incr arcs
+    dict incr arcs $group
     set difference [expr {$block - $model}]
-    if {abs($difference) > abs($worst)} {
-      set worst $difference
-      set worst_arc $label
+    if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 0])} {
+      dict set worst $group [list $difference $label]
     }
     if {abs($difference) > $tolerance} {
       fail [format "%s: model %+.1f ps from the block (slack %.1f ps in the block, %.1f ps with the model)" \
@@ -436,9 +450,14 @@ dict for {name sides} $block_slacks {
     }
   }
 }
-if {$arcs == 0} {
-  fail "no arc of the s_axis and m_axis ports was compared"
+foreach group {stream "scan and reset"} {
+  if {![dict exists $arcs $group]} {
+    fail "no arc of the $group ports was compared"
+    continue
+  }
+  lassign [dict get $worst $group] difference label
+  puts [format "mode %s corner %s: %d arcs of the %s ports, largest difference %+.2f ps (%s), limit %.0f ps" \
+    $mode $corner [dict get $arcs $group] $group $difference $label $tolerance]
 }
-puts [format "corner %s: %d arcs of the s_axis and m_axis ports, largest difference %+.2f ps (%s), limit %.0f ps" \
-  $corner $arcs $worst $worst_arc $tolerance]
+puts "mode $mode corner $corner: held by case analysis, not compared: [expr {$held eq "" ? "none" : $held}]"
 finish

@@ -1,5 +1,6 @@
-# VIEW_CORNER writes that corner's parasitics and timing model, VIEW_MODE that
-# mode's constraints
+# VIEW_CORNER writes that corner's parasitics and functional timing model, with
+# VIEW_MODEL=shift its shift-mode model instead, and VIEW_MODE that mode's
+# constraints
 set out $::env(VIEWS_DIR)
 set results $::env(RESULTS_DIR)
 file mkdir $out
@@ -20,18 +21,26 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# parasitics, extracted in this session
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/prach_$corner.spef
+# parasitics, extracted in the functional model's session
+set model [expr {[info exists ::env(VIEW_MODEL)] ? $::env(VIEW_MODEL) : "func"}]
+if {$model eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/prach_$corner.spef
+} elseif {![file exists $out/prach_$corner.spef]} {
+  puts "VIEWS ERROR: $out/prach_$corner.spef is missing; write the functional model first"
+  exit 1
+}
 
-# Timing model from the functional constraints without set_driving_cell,
-# because write_timing_model adds the clock port's driver to every arc.
-set source [open constraints/func.sdc]
+# Timing model from the mode's constraints without set_driving_cell, because
+# write_timing_model adds the clock port's driver to every arc. The shift
+# model leaves scan_en free, so it carries scan_en's setup and hold arcs, which
+# the functional model cannot have under its case analysis.
+set source [open constraints/$model.sdc]
 set text [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
-set model_sdc $out/prach_func_model.sdc
+set model_sdc $out/prach_${model}_model.sdc
 set sink [open $model_sdc w]
 puts $sink $text
 close $sink
@@ -43,10 +52,11 @@ read_sdc $model_sdc
 read_spef $out/prach_$corner.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name prach_$corner -cell_name prach $out/prach_$corner.lib
+set name [expr {$model eq "func" ? "prach_$corner" : "prach_${model}_$corner"}]
+write_timing_model -library_name $name -cell_name prach $out/$name.lib
 
 # corner-free views, once
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $model eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/prach.lef
   file copy -force $results/6_final.v $out/prach.v
   file copy -force $results/6_final.gds $out/prach.gds

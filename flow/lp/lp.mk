@@ -147,15 +147,7 @@ LP_VIEWS_DIR := $(FLOW_WORK)/views_$(LP_VARIANT)
 .PHONY: lp-views-build
 
 lp-views-build: lp-final
-	for corner in slow fast; do \
-	  $(ORFS_LP) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_DIR=$(LP_VIEWS_DIR) VIEW_CORNER=$$corner > /dev/null || exit 1; \
-	done
-	for mode in func shift; do \
-	  $(ORFS_LP) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-	    VIEWS_DIR=$(LP_VIEWS_DIR) VIEW_MODE=$$mode > /dev/null || exit 1; \
-	done
-	ls -l $(LP_VIEWS_DIR)
+	$(call write_views,$(ORFS_LP),$(LP_VIEWS_DIR))
 
 # branches of the clock tree: buffer loads, net span and the spread of the
 # flip-flops under each branch, after the tree step (placement estimate) and

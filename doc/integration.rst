@@ -60,9 +60,12 @@ Views
    * - parasitics
      - ``prach_slow.spef``, ``prach_fast.spef``
      - SS, FF
-   * - timing model
+   * - timing model, functional
      - ``prach_slow.lib``, ``prach_fast.lib``
-     - SS (0.63 V, 100 C), FF
+     - ``func`` at SS (0.63 V, 100 C) and FF
+   * - timing model, scan shift
+     - ``prach_shift_slow.lib``, ``prach_shift_fast.lib``
+     - ``shift`` at SS and FF
    * - constraints
      - ``prach_func.sdc``, ``prach_shift.sdc``
      - ``func``, ``shift``
@@ -80,16 +83,16 @@ The views are read as follows.
      - ``prach_slow.lib``, or the netlist with ``prach_slow.spef`` for flat timing, under ``prach_func.sdc``
    * - hold in ``func`` at SS and at FF
      - ``prach_slow.lib`` and ``prach_fast.lib``, or the netlist with the SPEF of each corner
-   * - scan shift
-     - the same views at each corner under ``prach_shift.sdc``
+   * - scan shift at SS and FF
+     - ``prach_shift_slow.lib`` and ``prach_shift_fast.lib`` under ``prach_shift.sdc``, or the netlist with the SPEF of each corner
    * - gate-level simulation and equivalence at the top
      - the netlist
 
-``make views`` builds every view from the routed database into ``build/flow/views`` and then runs ``make check-views``. Each corner is written in its own session with only that corner's libraries loaded. The Liberty model is written from the functional SDC with ``set_driving_cell`` removed, because ``write_timing_model`` would add the clock port's driver to every arc, and with a propagated clock and no source latency, so its arcs count from the ``core_clk`` pin. ASAP7 has one set of extraction rules, so the two SPEF files hold the same parasitics. The SDC of each mode is the block's own constraints written back with the port delays resolved: every port delay refers to the clock pin of one register whose arrival is the mean of the flip-flops (``u_noise.word[96]`` in r08).
+``make views`` builds every view of 1.1 from the ECO's routed database into ``build/flow/views_eco1``, and ``make views-1.0`` those of 1.0 into ``build/flow/views``, each followed by the views check. Each Liberty model is written in a session of its own with only its corner's libraries loaded. The functional model is written from the functional SDC, which holds ``scan_en`` at 0, so it has no arc at ``scan_en`` and must not be used for shift. The shift model is written from the shift SDC, which leaves ``scan_en`` free, and carries the setup and hold arcs of ``scan_en`` to ``core_clk`` besides those of every other port. Both are written with ``set_driving_cell`` removed, because ``write_timing_model`` would add the clock port's driver to every arc, and with a propagated clock and no source latency, so their arcs count from the ``core_clk`` pin. ASAP7 has one set of extraction rules, so the two SPEF files hold the same parasitics. The SDC of each mode is the block's own constraints written back with the port delays resolved: every port delay refers to the clock pin of one register whose arrival is the mean of the flip-flops (``u_noise.word[96]`` in r08).
 
-``make check-views`` holds the views to the block. The LEF must be the size of the frozen die, with every signal pin on its edge on M1 to M7, none on the south edge, each where the database places it, the supply pins on M9 only, and obstructions on every layer that the block routes on. The netlist must have the database's ports and directions, and each mode's SDC must read back without a warning. Each corner's Liberty model is timed in a session of its own against the block at that corner, both without port delays or derates, and every arc of the ``s_axis`` and ``m_axis`` ports must agree within 5 ps. On the r08 database the 658 arcs agreed within 4.2 ps at SS and 4.9 ps at FF.
+``make check-views`` holds the views to the block. The LEF must be the size of the frozen die, with every signal pin on its edge on M1 to M7, none on the south edge, each where the database places it, the supply pins on M9 only, and obstructions on every layer that the block routes on. The netlist must have the database's ports and directions, and each mode's SDC must read back without a warning. Each mode's Liberty model at each corner is timed in a session of its own against the block at that corner under the project's constraints of that mode, both without port delays or derates. Every arc of every port but the clock must agree within 5 ps, and a port must have the same arcs in the model as in the block. Only a port that the mode holds by case analysis is left out (``scan_en`` in ``func``). On the layouts of 1.0 and 1.1 (r17) the 658 arcs of the stream ports agreed within 4.2 ps at SS and 4.9 ps at FF in both modes, and the 52 arcs of ``scan_in``, ``scan_out`` and ``core_rst_n`` (56 in ``shift``, with ``scan_en``) within 0.4 ps. In the shift models ``scan_en`` needs 266 to 271 ps of setup and 103 to 115 ps of hold at SS against the rise of ``core_clk`` at the pin, and 168 to 187 ps and 83 to 88 ps at FF (r17).
 
-A fast model must not be written in a session that also holds the slow corner. Written that way from the r08 database (``-scene fast`` with both corners loaded), its 134 clock-to-output arcs came out 176 to 234 ps longer than the block's at FF, while the input setup and hold arcs still agreed. For ``m_axis_tvalid`` at the smallest load it gave 523 ps, against 524 ps in the slow model and 329 ps in the fast model written alone. A top that reads such a model sees hold on the paths out of the block that much better than it is. ``make check-views-fault`` writes such a model as one of its planted faults, and ``make check-views`` must fail on it.
+A fast model must not be written in a session that also holds the slow corner. Written that way from the r08 database (``-scene fast`` with both corners loaded), its 134 clock-to-output arcs came out 176 to 234 ps longer than the block's at FF, while the input setup and hold arcs still agreed. For ``m_axis_tvalid`` at the smallest load it gave 523 ps, against 524 ps in the slow model and 329 ps in the fast model written alone. A top that reads such a model sees hold on the paths out of the block that much better than it is. ``make check-views-fault`` writes such a model as one of its planted faults, and ``make check-views`` must fail on it. Another planted fault is a slow shift model written with ``scan_en`` held at 0, as the functional constraints hold it, which has no arc at ``scan_en``.
 
 The Liberty models carry no OCV derate, because ``write_timing_model`` drops ``set_timing_derate``. Timed with the 5% derates of its own constraints, the block's input setup at SS is about 30 ps tighter than the model's arc (r06). The top must therefore apply its own derate to the models, or keep that margin on the block's inputs.
 

@@ -193,3 +193,14 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
      - 0 router; 0 deck
      - 7,864
      - r16-release-1.2-tree.rst
+   * - r17
+     - b2cb0b5
+     - 4
+     - GDS of 1.0 and the ECO of 1.1 in the working build (DEF checksums of r13), views with shift models and their check (PASS, four faults caught); no sign-off run
+     - as r13 (same layouts)
+     - as r13
+     - as r13
+     - n/a
+     - as r13
+     - 8,060 and 8,061
+     - r17-shift-views.rst

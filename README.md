@@ -10,6 +10,8 @@ The picture is the routed block: the correlation buffer's four SRAM pairs on the
 
 Releases 1.0 and 1.1 are **signed off**. Release 1.2, a lower-power layout of 1.1, is in progress and **not signed off** (see its section below). The latest sign-off is r13, from a clean checkout of commit 79c937c (release 1.1): `make signoff` rebuilt 1.0 to GDS and made the ECO of 1.1 on its database, gave SIGNOFF PASS for both configurations (`signoff/prach.toml` and `signoff/prach_eco1.toml`), and every one of the project's own checks passed on both databases. Release 1.0 was first signed off in r08 (commit 4e58f70, RTL of 8c1b571) and again in r09 (its release run), r10 and r11, all with the same layout. The table below gives the figures of 1.0 from r08, which r09 to r11 and r13 repeated exactly, and the release 1.1 section gives those of 1.1. `runs/signoff.csv` holds the recorded figures of both configurations; `signoff/pending` has no row for 1.0 or 1.1, and lists the open items of 1.2 (run r16).
 
+The hand-off views of 1.0 and 1.1 carry a Liberty model of each mode at SS and FF since commit b2cb0b5. Run r17 (`runs/r17-shift-views.rst`) rebuilt both layouts from the working tree with the DEF checksums of r13, wrote their views, and passed the views check with its four planted faults caught: the shift models carry the setup and hold arcs of `scan_en`, and every port's arcs agree with the block within 4.9 ps in each mode and corner. The views built at the release commits (cc028a6, 79c937c) have the functional models only, which have no arc at `scan_en`, so shift mode cannot be timed on them. The sign-off was not run again in r17.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | clock | 813.8 ps (1228.8 MHz) | func setup at SS +16.6 ps routed | r08 |
@@ -79,7 +81,7 @@ Release 1.1 changes one rule: a zone whose peak power is zero (after the four dr
 
 The change is an ECO on the final database of 1.0, whose RTL, constraints and flow are not edited, so `make` still rebuilds 1.0 exactly. `eco/` holds the RTL, model, model-test, case and unit-bench patches, which `make eco-copy` applies to a copy in `build/eco1`, and the ECO's scripts: `eco1_edit.tcl` adds an OR of the zone peak's 32 power bits and an AND ahead of `det_valid` (twelve cells beside the flag, every cell of 1.0 locked), `eco1_route.tcl` reroutes and `eco1_fill.tcl` refills, and the flow's final report and GDS then run in the variant `eco1`. `signoff/prach_eco1.toml` signs it off with the same limits, its own design file for the copy, a frozen table against 1.0's database, and goals on cells added, moved and removed.
 
-Release 1.1 is commit 79c937c, and it is **signed off**. Run r12 (`runs/r12-eco1.rst`) made the ECO in the working build and recorded its figures. Run r13 (`runs/r13-release-1.1.rst`) ran `make signoff` from a clean checkout of 79c937c: it rebuilt 1.0 with the layout of r08 to r11 and the ECO with the layout of r12, gave SIGNOFF PASS for `prach` (30 checks) and for `prach_eco1` (31 checks, the record among them), and every own check passed on both databases. `signoff run signoff/prach_eco1.toml --release` on that build then gave SIGNOFF PASS. The hand-off views of 1.1 are built by `make views` into `build/flow/views_eco1` and are not committed.
+Release 1.1 is commit 79c937c, and it is **signed off**. Run r12 (`runs/r12-eco1.rst`) made the ECO in the working build and recorded its figures. Run r13 (`runs/r13-release-1.1.rst`) ran `make signoff` from a clean checkout of 79c937c: it rebuilt 1.0 with the layout of r08 to r11 and the ECO with the layout of r12, gave SIGNOFF PASS for `prach` (30 checks) and for `prach_eco1` (31 checks, the record among them), and every own check passed on both databases. `signoff run signoff/prach_eco1.toml --release` on that build then gave SIGNOFF PASS. The hand-off views of 1.1 are built by `make views` into `build/flow/views_eco1` and are not committed. At 79c937c the Liberty models are functional only; from b2cb0b5 on, they include a shift model at each corner (r17).
 
 | Target | Specification | 1.0 (r08 to r11, r13) | 1.1 (r12, r13) |
 |---|---|---|---|
@@ -103,7 +105,7 @@ Open for 1.1, and known limits of what was checked:
 
 ## Release 1.0
 
-Release 1.0 is commit cc028a6. It contains the RTL of commit 8c1b571 at `LANES` = 4, the testbench and gate bench, the constraints of both modes, the flow and its hooks (synthesis, scan, floorplan, power grid, placement, clock tree, routing), the view scripts, the project's own checks, the documents and the run records through r08. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are not committed: `make signoff` builds them into `build/flow/views`.
+Release 1.0 is commit cc028a6. It contains the RTL of commit 8c1b571 at `LANES` = 4, the testbench and gate bench, the constraints of both modes, the flow and its hooks (synthesis, scan, floorplan, power grid, placement, clock tree, routing), the view scripts, the project's own checks, the documents and the run records through r08. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) are not committed: `make signoff` builds them into `build/flow/views`. At cc028a6 the Liberty models are functional only; from b2cb0b5 on, `make views-1.0` adds a shift model at each corner (r17).
 
 On a fresh clone of cc028a6, `make signoff` gave SIGNOFF PASS (30 checks, lock and record among them) with every own check passing, and `signoff run signoff/prach.toml --release` then gave SIGNOFF PASS on 30 checks (run r09, `runs/r09-release.rst`). Later commits add run records, this section, one more planted fault for the views check (a fast model written with both corners loaded), a leakage line in the timing reports, the long and idle runs of the testbench with their case records (signed off in r10), and the gate bench's checks behind held reports and on the final netlist (signed off in r11), and change nothing that the views or the layout are built from. The commits of release 1.1 add the ECO, its patches and its checks, and change the Makefile's targets but not the flow of 1.0: r13 rebuilt the layout of 1.0 with the same DEF checksum. `make views-1.0` builds the views of 1.0. Nothing is open in `signoff/pending`. The limits of what was checked are listed above.
 
@@ -118,7 +120,7 @@ The tools the project needs are installed on the build machine: OpenROAD-flow-sc
 | `make bench-long`, `make bench-long-fault` | the long run (a sweep of 255 searched occasions and 65,538 reports, past the sweep number's wrap), which the sign-off command's runs leave out, and its two planted RTL faults that must fail it |
 | `make cases` | rebuilds the bench's cases from the reference model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | the flow stages, into `build/flow` |
-| `make views`, `make views-1.0` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode of release 1.1 (from the ECO's database) or 1.0, then the views check, which holds them to the block |
+| `make views`, `make views-1.0` | GDS, LEF, the Liberty models of `func` and of `shift` at SS and FF, netlist, SPEF and the SDC of each mode of release 1.1 (from the ECO's database) or 1.0, then the views check, which holds every port's arcs in each model to the block |
 | `make signoff` | everything from a clean tree to GDS for release 1.0, the ECO of release 1.1 and the layout of release 1.2, then for each `signoff run` and the project's own checks |
 | `signoff run signoff/prach.toml --release`, `signoff run signoff/prach_eco1.toml --release` | the release bars, after `make signoff` |
 | `make eco-copy`, `make eco-model-test`, `make eco-unit`, `make eco-case-on-10` | the patched copy of release 1.1, its model tests and unit benches, and its new case on the RTL of 1.0, which must fail |

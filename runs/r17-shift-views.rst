@@ -71,4 +71,18 @@ After
      - 168.2, 187.0
      - 87.8, 83.0
 
-Not run here: the sign-off of either configuration, and the views of 1.2, whose layout is not signed off.
+Release 1.2
+-----------
+
+The layout of 1.2 was rebuilt too (``make lp-route`` and ``make lp-recover`` at eight threads), and its figures repeat r16's lp6: routed setup +4.8 ps at SS and hold +5.6 ps at FF before the stage, and after it setup +10.1 ps and +184.3 ps, hold +26.6 ps and +8.8 ps, insertion 395.0 ps and 251.9 ps. The stage's gate fails on setup at SS as in r16, so its output was copied to ``6_1_fill.odb`` by hand again before ``make lp-views-build``, ``make check-views-lp`` and ``make check-views-lp-fault``.
+
+The check fails on lp6's views, at one port in every model::
+
+   VIEWS FAIL: func_slow: scan_out[7] clock-to-output rise: model -6.6 ps from the block (slack 188.1 ps in the block, 194.7 ps with the model)
+   VIEWS FAIL: func_fast: scan_out[7] clock-to-output fall: model -8.8 ps from the block (slack 414.2 ps in the block, 422.9 ps with the model)
+   mode shift corner fast: 658 arcs of the stream ports, largest difference -4.35 ps (m_axis_tdata[10] clock-to-output fall), limit 5 ps
+   mode shift corner fast: 56 arcs of the scan and reset ports, largest difference -8.77 ps (scan_out[7] clock-to-output fall), limit 5 ps
+
+In lp6 the output buffer of ``scan_out[7]`` (``output298``, BUFx2) stands at x = 132.4 um, 132 um from its pin on the west edge. The block's path at SS is 69.7 ps from the clock to the chain's last flip-flop's output, 63.4 ps through the buffer into 20.7 fF, and 43.1 ps of wire to the pin, with a slew of 186 ps there. The models give that arc 6.6 to 8.8 ps shorter, the only arc beyond 5 ps; ``scan_out[6]``, whose buffer drives 4.2 fF, agrees. The cause inside ``write_timing_model`` was not traced. The four planted faults are caught on lp6's views too, but the check fails on the clean views as well, so the item stays open in ``signoff/pending``. ``scan_en`` needs 258 to 263 ps of setup and 135 to 149 ps of hold at SS in lp6's shift model, and 175 to 195 ps and 84 to 86 ps at FF.
+
+Not run here: the sign-off of any configuration.

@@ -196,7 +196,7 @@ One row per flow run that decided something. Slack is at SS with 5% OCV and 25 p
    * - r17
      - b2cb0b5
      - 4
-     - GDS of 1.0 and the ECO of 1.1 in the working build (DEF checksums of r13), views with shift models and their check (PASS, four faults caught); no sign-off run
+     - GDS of 1.0 and the ECO of 1.1 in the working build (DEF checksums of r13) and lp6 of 1.2 again (r16's figures), views with shift models and their check (PASS for 1.0 and 1.1; FAIL for 1.2 on ``scan_out[7]``; four faults caught on each); no sign-off run
      - as r13 (same layouts)
      - as r13
      - as r13

@@ -73,7 +73,8 @@ Open for 1.2 (each in `signoff/pending` with its figure):
 
 - Setup at SS, +10.1 ps against +16.6 ps (above); `make lp-recover` fails on it.
 - The ingress registers under the level-1 branch of the registers' tree arrive up to +31.5 ps after the mean at SS, 1.5 ps beyond the own check's 30 ps (the sign-off's 40.7 ps passes); the branch splits added their siblings to that branch's net. The planted clock-skew fault therefore fails the check on the clean database too.
-- The record row (lp6's views and their check, and the gate bench on its netlist, pass; the gate bench's planted fault was not run on it), `signoff run --record` and `--release`, and the clean-checkout `make signoff` of all three releases (planned at about five hours, with the ECO of 1.1 right after 1.0's route so that the sign-offs of 1.0 and 1.1 overlap the layout of 1.2).
+- The views check on lp6's views, with the models of both modes (r17): `scan_out[7]`'s clock-to-output arcs in the models are 6.6 ps (SS) and 8.8 ps (FF) shorter than the block's, beyond the check's 5 ps. In lp6 that port's output buffer stands 132 um from its west-edge pin, so 43 ps of the path is wire. Every other arc agrees within 4.4 ps, and the four planted faults are caught, but the check fails on the clean views too. In 1.0 and 1.1 the same arcs agree within 0.34 ps.
+- The record row (the gate bench on lp6's netlist passes; its planted fault was not run on it), `signoff run --record` and `--release`, and the clean-checkout `make signoff` of all three releases (planned at about five hours, with the ECO of 1.1 right after 1.0's route so that the sign-offs of 1.0 and 1.1 overlap the layout of 1.2).
 
 ## Release 1.1
 
